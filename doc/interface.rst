@@ -1,0 +1,206 @@
+Interface of dce
+================
+
+This document specifies what is seen at the ports and registers of ``dce``, fully enough to verify the block
+from it. The arithmetic that turns samples into a frame is in :doc:`specification`.
+
+Ports
+-----
+
+================== ===== ======== ========= =================================================================
+Port               Dir.  Width    Clock     Function
+================== ===== ======== ========= =================================================================
+``clk``            in    1                  core clock, 115 MHz (``core_clk``)
+``rst_n``          in    1        async     core reset, active low
+``pclk``           in    1                  APB clock, 50 MHz (``apb_clk``), asynchronous to ``clk``
+``presetn``        in    1        async     APB reset, active low
+``s_axis_tdata``   in    32       clk       sample: I in bits 15:0, Q in bits 31:16, two's complement
+``s_axis_tlast``   in    1        clk       last sample of a line
+``s_axis_tvalid``  in    1        clk       sample valid
+``s_axis_tready``  out   1        clk       high whenever the core is out of reset
+``m_axis_tdata``   out   64       clk       estimate beat
+``m_axis_tlast``   out   1        clk       last (67th) beat of a frame
+``m_axis_tvalid``  out   1        clk       beat valid
+``m_axis_tready``  in    1        clk       beat accepted by the azimuth reference generator
+``paddr``          in    12       pclk      byte address, bits 1:0 ignored
+``psel``           in    1        pclk      APB select
+``penable``        in    1        pclk      APB access phase
+``pwrite``         in    1        pclk      write access
+``pwdata``         in    32       pclk      write data
+``prdata``         out   32       pclk      read data
+``pready``         out   1        pclk      access complete
+``pslverr``        out   1        pclk      access error
+``test_mode``      in    1                  test mode: resets follow their pins, 0 in use
+``scan_en``        in    1                  scan shift enable, 0 in use
+``scan_in``        in    8                  scan chain inputs
+``scan_out``       out   8                  scan chain outputs
+================== ===== ======== ========= =================================================================
+
+Both streams are AXI4-Stream. A beat is transferred at a rising edge of ``clk`` with ``tvalid`` and ``tready``
+both high. The APB slave is APB3 with no wait states: ``pready`` is high in every access phase.
+
+Sample stream
+-------------
+
+The estimator never stalls the sample stream. ``s_axis_tready`` is low while the core is in reset and high
+otherwise, so a line of 2,048 beats takes 2,048 cycles when the range compressor sends it back to back.
+
+Each accepted beat is a bin of the current line, counted from 0. A line is complete when its 2,048th beat
+carries TLAST. The lines are classed as follows:
+
+- Discarded beats. After a core reset, while ``ENABLE`` is 0, after ``ENABLE`` rises, and after a beat at bin
+  2047 without TLAST, beats are accepted and discarded up to and including the next beat with TLAST.
+- A first line. The line that follows discarded beats or a TLAST error is a first line. It is written to the
+  line buffers, and its products are not accumulated, because it has no previous line.
+- An accumulated line. A complete line that follows a complete line is accumulated.
+
+A TLAST error is a beat with TLAST at a bin other than 2047, which ends the line there, or a beat at bin 2047
+without TLAST. Either raises the ``TLAST_ERROR`` status bit, and the azimuth block in progress is restarted:
+its pulse count returns to zero and its sums are rebuilt from the next accumulated line, which writes without
+reading. The line after an early TLAST is a first line. After a missing TLAST the beats are discarded through
+the next TLAST, and the line after that is a first line.
+
+``ENABLE`` falling also restarts the block in progress, and a frame already being sent is completed.
+
+Azimuth blocks and frames
+-------------------------
+
+An azimuth block is ``BLOCK_LENGTH`` accumulated lines, counted from the first accumulated line after a reset,
+an enable or a restart. The next block starts with the next line, which is accumulated as well. ``BLOCK_LENGTH``
+is read when a block starts, so a write in mid-block applies from the next block, and a block ends on the first
+count at or beyond its length. ``AMBIGUITY_SCALE``, ``WEIGHT_SHIFT``, ``COHERENCE_MIN`` and ``DET_THRESHOLD`` are
+taken when a block ends and hold for the whole of its frame.
+
+After each block a frame of 67 beats is sent on ``m_axis``. The frame is sent within 20,000 cycles of the end of
+its block while ``m_axis_tready`` is high, and the next block ends no sooner than 32,768 cycles later.
+
+If a block ends before the previous frame has been sent in full (``m_axis_tready`` held low), the finished block
+is discarded, the ``OVERRUN`` status bit is set, and accumulation goes on with a new block. A frame in flight is
+never cut, and ``s_axis_tready`` stays high.
+
+Frame format
+------------
+
+Beats 0 to 63 carry range block 0 to 63, and beats 64 to 66 the fit. ``m_axis_tlast`` is high on beat 66 alone.
+
+Centroid beat ``j``:
+
+======== ================ =========================================================
+Bits     Field            Meaning
+======== ================ =========================================================
+23:0     CENTROID         signed, units of 2^-16 PRF
+31:24    AMBIGUITY        signed PRF ambiguity number
+47:32    FRACTION         signed fractional centroid, units of 2^-16 PRF
+55:48    WEIGHT           block weight, 0 for an unweighted block
+61:56    BLOCK            range block index ``j``
+63:62    reserved         0
+======== ================ =========================================================
+
+Coefficient beat ``64 + k`` (``k`` = 0, 1, 2):
+
+======== ================ =========================================================
+Bits     Field            Meaning
+======== ================ =========================================================
+47:0     COEFFICIENT      signed ``a_k``, units of 2^-32 PRF per block^k
+49:48    INDEX            ``k``
+61:50    reserved         0
+62       SATURATED        ``a_k`` was clamped
+63       VALID            the fit is valid (same in all three beats)
+======== ================ =========================================================
+
+Registers
+---------
+
+Registers are 32 bits at word offsets of ``paddr``. Reserved bits read 0 and ignore writes.
+
+========== ================= ======== =========== ===========================================================
+Offset     Register          Access   Reset       Fields
+========== ================= ======== =========== ===========================================================
+0x000      CONTROL           RW       0x00000000  bit 0 ENABLE
+0x004      BLOCK_LENGTH      RW       0x00000400  bits 10:0 pulses a block, a power of two from 16 to 1,024
+0x008      AMBIGUITY_SCALE   RW       0x00000000  bits 23:0 ``K``, unsigned, 12 fractional bits
+0x00C      WEIGHT            RW       0x00000014  bits 5:0 WEIGHT_SHIFT, bits 15:8 COHERENCE_MIN
+0x010      DET_THRESHOLD     RW       0x00000001  bits 31:0
+0x020      STATUS            R, W1C   0x00000000  see below
+0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH in use by the core
+0x028      ID                R        0x0DCE0001  block identifier
+========== ================= ======== =========== ===========================================================
+
+STATUS fields:
+
+======== ================ ====== ==========================================================================
+Bits     Field            Access Meaning
+======== ================ ====== ==========================================================================
+0        OVERRUN          W1C    a block was discarded because the previous frame was still being sent
+1        TLAST_ERROR      W1C    a line ended with TLAST at the wrong bin, or bin 2047 came without TLAST
+2        FIT_VALID        R      the fit of the last frame sent was valid
+3        CONFIG_PENDING   R      a configuration write has not yet reached the core
+14:8     WEIGHTED_BLOCKS  R      number of weighted blocks in the last frame sent (0 to 64)
+31:16    FRAME_COUNT      R      frames sent since the APB reset, modulo 2^16
+======== ================ ====== ==========================================================================
+
+Writing 1 to OVERRUN or TLAST_ERROR clears it. If an event arrives in the same cycle as the clearing write,
+the bit stays set. FIT_VALID, WEIGHTED_BLOCKS and FRAME_COUNT change when a frame's last beat is accepted, and
+reach STATUS a few ``pclk`` cycles later.
+
+An access gets ``pslverr`` = 1 and has no effect when it is a read or write of an offset not in the table, a
+write to APPLIED or ID, or a write to BLOCK_LENGTH of a value that is not a power of two from 16 to 1,024. An
+erroneous read returns 0.
+
+Accesses
+~~~~~~~~
+
+``prdata`` and ``pslverr`` are registered in the first cycle of an access in which ``psel`` is high and ``pready``
+is low (normally the setup phase), and ``pready`` is that cycle's registered flag. So no path runs
+combinationally from an APB input to an APB output, and an access whose setup phase falls while the APB logic
+is still in reset waits, with ``pready`` low, until one cycle after the reset ends. A write takes effect at the
+end of its access phase. A read directly after a write to the same register returns the new value.
+
+Configuration and status crossings
+----------------------------------
+
+The register file runs on ``pclk``. The core keeps its own copy of the configuration, which it receives as a
+whole over a four-phase request and acknowledge handshake, so it only ever holds a consistent set. A write to
+a configuration register starts a transfer of all of them. A write during a transfer is sent in the next one,
+so the last value written always reaches the core. CONFIG_PENDING is high from the write until the transfer
+that carries it is acknowledged.
+
+Status goes the other way over a second handshake. The core collects its events (overrun, TLAST error, frame
+sent) while a transfer is in progress, and sends them with its applied ENABLE and BLOCK_LENGTH in the next.
+Events are never lost and never counted twice.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-stage synchronizer in their own
+domain. With ``test_mode`` high, each synchronizer output follows its pin.
+
+======================== ======================================================================================
+Event                    Behaviour
+======================== ======================================================================================
+Core reset alone         ``s_axis_tready`` and ``m_axis_tvalid`` go low. The line buffers, accumulation and any
+                         frame in flight are dropped. The core's configuration returns to the reset values. When
+                         the reset ends, the core receives a full copy of the registers, and beats are discarded
+                         up to the next TLAST. The APB side keeps its registers and sticky bits.
+APB reset alone          The registers, sticky bits and counters return to their reset values, and ``pready`` is
+                         low during the reset. When the reset ends, the reset values are sent to the core as a
+                         new configuration. The core goes on with the block in progress, and ENABLE = 0 then
+                         stops accumulation.
+Both                     Each domain as above.
+======================== ======================================================================================
+
+A handshake waits while either domain is in reset. No transfer is accepted at a port while the logic behind
+it is in reset. The first beat offered when ``s_axis_tready`` rises is accepted, and an APB access started in
+the first ``pclk`` cycle after ``presetn`` rises completes normally, one or two cycles late.
+
+Where requests meet
+-------------------
+
+- Configuration write during a block. The new values reach the core within about ten ``pclk`` and ``clk``
+  cycles, and apply at the next block start (``BLOCK_LENGTH``) or block end (the others). ENABLE applies at once.
+- Two writes close together. Both reach the core in order, or the second replaces the first before the core
+  applies it. The outcome is always the last value written.
+- Event and clearing write in one cycle. The event wins and the bit stays set.
+- Block end while the previous frame is in flight. The finished block is discarded (overrun).
+- Reset of one domain during a handshake. The transfer in progress is abandoned, and the reset rules above then
+  give the outcome.
