@@ -55,7 +55,7 @@ carries TLAST. The lines are classed as follows:
 - An accumulated line. A complete line that follows a complete line is accumulated.
 
 A TLAST error is a beat with TLAST at a bin other than 2047, which ends the line there, or a beat at bin 2047
-without TLAST. Either raises the ``TLAST_ERROR`` status bit, and the azimuth block in progress is restarted:
+without TLAST, in a first or an accumulated line. Discarded beats are not checked. Either raises the ``TLAST_ERROR`` status bit, and the azimuth block in progress is restarted:
 its pulse count returns to zero and its sums are rebuilt from the next accumulated line, which writes without
 reading. The line after an early TLAST is a first line. After a missing TLAST the beats are discarded through
 the next TLAST, and the line after that is a first line.
@@ -122,7 +122,7 @@ Offset     Register          Access   Reset       Fields
 0x00C      WEIGHT            RW       0x00000014  bits 5:0 WEIGHT_SHIFT, bits 15:8 COHERENCE_MIN
 0x010      DET_THRESHOLD     RW       0x00000001  bits 31:0
 0x020      STATUS            R, W1C   0x00000000  see below
-0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH in use by the core
+0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH as held by the core
 0x028      ID                R        0x0DCE0001  block identifier
 ========== ================= ======== =========== ===========================================================
 
@@ -163,7 +163,7 @@ The register file runs on ``pclk``. The core keeps its own copy of the configura
 whole over a four-phase request and acknowledge handshake, so it only ever holds a consistent set. A write to
 a configuration register starts a transfer of all of them. A write during a transfer is sent in the next one,
 so the last value written always reaches the core. CONFIG_PENDING is high from the write until the transfer
-that carries it is acknowledged.
+that carries it is acknowledged. The transfers that follow a reset do not raise it.
 
 Status goes the other way over a second handshake. The core collects its events (overrun, TLAST error, frame
 sent) while a transfer is in progress, and sends them with its applied ENABLE and BLOCK_LENGTH in the next.
@@ -185,7 +185,8 @@ Core reset alone         ``s_axis_tready`` and ``m_axis_tvalid`` go low. The lin
 APB reset alone          The registers, sticky bits and counters return to their reset values, and ``pready`` is
                          low during the reset. When the reset ends, the reset values are sent to the core as a
                          new configuration. The core goes on with the block in progress, and ENABLE = 0 then
-                         stops accumulation.
+                         stops accumulation. Core events that occur while the APB side is in reset are
+                         dropped, so a frame sent during the reset is not counted.
 Both                     Each domain as above.
 ======================== ======================================================================================
 
@@ -201,6 +202,7 @@ Where requests meet
 - Two writes close together. Both reach the core in order, or the second replaces the first before the core
   applies it. The outcome is always the last value written.
 - Event and clearing write in one cycle. The event wins and the bit stays set.
-- Block end while the previous frame is in flight. The finished block is discarded (overrun).
+- Block end while the previous frame is in flight. The finished block is discarded (overrun). A block that
+  ends in the same cycle as the previous frame's last beat is accepted is not discarded.
 - Reset of one domain during a handshake. The transfer in progress is abandoned, and the reset rules above then
   give the outcome.

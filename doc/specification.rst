@@ -144,18 +144,22 @@ With ``WEIGHT_SHIFT`` and ``COHERENCE_MIN`` from the configuration and ``P`` = F
    w = min(M >> WEIGHT_SHIFT, 255)     if M * 256 >= COHERENCE_MIN * P
    w = 0                               otherwise
 
-A block with ``w > 0`` is a weighted block.
+A block with ``w > 0`` is a weighted block. Because ``M`` carries the CORDIC gain, the coherence threshold is
+``COHERENCE_MIN / 421.6``, so the test can reject blocks of coherence up to 0.605. The CORDIC has no guard
+bits, so the angle of a very small sum is coarse, (1000, 300) reads 3055 against a true 3040.
 
 Centroid and ambiguity
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``theta_fb`` is the fractional centroid in units of 2^-16 PRF. The sub-look difference wraps modulo one
-cycle, and ``K`` = ``AMBIGUITY_SCALE`` is unsigned with 12 fractional bits::
+cycle. ``K`` = ``AMBIGUITY_SCALE`` is unsigned with 12 fractional bits and is set to ``f0 / df``, the carrier
+frequency over the distance between the power centres of the two sub-looks. For a flat range spectrum that
+fills 0.8 of the sampling rate ``fs``, the half-band filter puts the looks 0.4222 ``fs`` apart::
 
    delta    = (theta_up - theta_lo) mod 2^16, read as signed 16 bits
    absolute = delta * K                           (units of 2^-28 PRF)
    ambiguity = clamp((absolute - theta_fb * 2^12 + 2^27) >> 28, -128, 127)
-   centroid  = ambiguity * 2^16 + theta_fb        (24 bits signed, units of 2^-16 PRF)
+   centroid  = (ambiguity * 2^16 + theta_fb) mod 2^24   (read as 24 bits signed, units of 2^-16 PRF)
 
 Without the wrap of ``delta``, sub-look angles of 2.5108 and 2.4872 cycles (read as -0.4892 and +0.4872) would
 give an ambiguity near -104 at ``K`` of about 106 instead of 2.

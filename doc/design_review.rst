@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below has its failing case, its severity, the fix now in the
+specification and the test or run that covers it. The status column says whether that test or run has landed
+and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 18 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - A block of 2, 4 or 8 pulses ends before the phase and fit work releases the other bank, so sums not yet
+       read are overwritten. ``m_axis_tready`` held low for one block does the same at 1,024 pulses.
+     - Block length 16 to 1,024 (other writes get ``pslverr``). A block that ends while the other bank is owned
+       is discarded with the sticky OVERRUN bit, the frame in flight is never cut, ``s_axis_tready`` stays high.
+     - bench run ``overrun`` (also the BLOCK_LENGTH = 8 write)
+     - open
+   * - DR-2
+     - serious
+     - After reset the first line is not accumulated, so a write-without-read keyed to pulse 1 reads 256 words
+       never written, and the first frame is garbage (X in four-state simulation).
+     - Write-without-read driven by a flag set at block start and cleared after the first accumulated line.
+     - every bench run compares the first frame after reset with the model; gate simulation from random
+       memory; the four-state Icarus run
+     - open
+   * - DR-3
+     - serious
+     - The 11-tap half-band filter needs bins 2048 to 2051 for sub-look samples 1022 and 1023, so the tail waits
+       for the next line or block 0 mixes in the previous line's far range.
+     - Each line filtered on its own with other-line taps zeroed, an internal zero flush after TLAST, a
+       sub-look block strobe of its own, bank swap after the last sub-look block.
+     - model against RTL on the ``quadratic`` scene (centroid varies with range); the ``workload`` run stops the
+       stream after the block's last TLAST and still receives its frame
+     - open
+   * - DR-4
+     - serious
+     - ``rst_n`` released at bin 700 makes the bin counter call it bin 0, and the next line is correlated against
+       samples 700 bins away.
+     - After reset, enable or a TLAST error, beats are discarded through the next TLAST and the next complete
+       line is a first line.
+     - bench runs ``core_reset`` and ``tlast_error`` (frames equal the model's; a beat in the first cycle after
+       reset)
+     - open
+   * - DR-5
+     - serious
+     - A toggle handshake across a one-domain reset depends on the parity of earlier writes, so the core keeps
+       defaults or loads reset values in mid-block, and status is lost or doubled.
+     - Four-phase request and acknowledge, both sides idle at reset and waiting while either reset is asserted,
+       a full copy after the core's reset, held data.
+     - bench runs ``core_reset`` (after an odd and an even number of writes) and ``apb_reset``
+     - open
+   * - DR-6
+     - serious
+     - A fixed row of 60 + 784.48 + 300 + 784.48 + 60 um needs a core of 2.637 mm2, more than the cells fill at
+       52%, and 2,000 by 1,340 um is not 1.5:1.
+     - The spine width is derived from the frozen outline (at least 200 um) with gaps of 40 to 60 um.
+     - floorplan script and ``scripts/check_floorplan.py`` (spine minimum, 1.5:1 outline)
+     - open
+   * - DR-7
+     - moderate
+     - Sub-look angles 2.5108 and 2.4872 cycles wrap to -0.4892 and +0.4872, and their plain difference gives an
+       ambiguity of -104 instead of 2.
+     - Angles are two's-complement fractions of a cycle and differences wrap modulo one cycle.
+     - model test at +2.499 and -2.499 PRF; bench run ``ambiguity``
+     - open
+   * - DR-8
+     - moderate
+     - A floor shift of 8 bits at ``OPERAND_WIDTH`` 14 biases a weak block of (1,000, 300) a pulse to 11.1 degrees
+       instead of 16.7.
+     - Round to nearest before the shift.
+     - model test of the weak block at width 14
+     - open
+   * - DR-9
+     - moderate
+     - A block length changed from 1,024 to 256 at pulse 600 makes an end test of pulse = length - 1 miss, and an
+       ambiguity scale written during the phase run splits a frame.
+     - Configuration reaches the accumulation only at block boundaries, the phase and fit units take a copy at
+       the swap, and a block ends at or beyond its length.
+     - bench run ``config_change``
+     - open
+   * - DR-10
+     - moderate
+     - All-zero input makes the normal matrix zero (rank 2 with signal in two blocks), and an iterative divider
+       returns full-scale coefficients marked valid.
+     - Fewer than three weighted blocks or a determinant below the threshold marks the fit invalid, and no
+       division is done.
+     - model tests; bench run ``zero`` (zero input and signal in two blocks)
+     - open
+   * - DR-11
+     - moderate
+     - Macro input hold is 1.05 to 1.14 ns slow and 0.41 to 0.48 ns fast on ``A_DIN`` and ``A_BM``, so a macro clock
+       only 0.5 ns early misses hold on 840 pins.
+     - Macro clock branch near the root, at least 0.85 ns early slow and 0.35 ns fast, hold repair for the rest.
+     - clock-tree run report (macro clock arrival and macro input hold slack at both corners)
+     - open
+   * - DR-12
+     - moderate
+     - Any combinational path from ``paddr`` or ``psel`` to ``prdata``, ``pready`` or ``pslverr`` has 20 - 11 - 11 - 0.6
+       = -2.6 ns.
+     - ``prdata`` and ``pslverr`` registered in the setup phase, ``pready`` from a register.
+     - ``func`` timing of the APB ports at both corners; bench run ``apb``
+     - open
+   * - DR-13
+     - minor
+     - The spine segment at channel X would hold the splitter's 4,000 cells at 75% local density with both sample
+       buses passing through.
+     - The splitter spreads into channel X beside the spine, sized from the density map.
+     - placement density map in the floorplan run record
+     - open

@@ -1,0 +1,368 @@
+import functools
+import math
+
+import numpy as np
+import pytest
+
+import dce_model as model
+import scenes
+
+PREAMBLE = scenes.PREAMBLE_BINS
+
+
+@functools.lru_cache(maxsize=None)
+def built(name):
+    stream = scenes.SCENES[name]()
+    return stream, model.run(stream.beats(), sorted(stream.events, key=lambda e: e[0]))
+
+
+def prf(value):
+    return value / 65536.0
+
+
+def configuration(ambiguity_scale, weight, block_length=scenes.BLOCK_LENGTH,
+                  det_threshold=scenes.DET_THRESHOLD):
+    return [
+        (0, model.APB_WRITE, model.BLOCK_LENGTH, block_length),
+        (0, model.APB_WRITE, model.AMBIGUITY_SCALE, ambiguity_scale),
+        (0, model.APB_WRITE, model.WEIGHT, weight),
+        (0, model.APB_WRITE, model.DET_THRESHOLD, det_threshold),
+        (0, model.APB_WRITE, model.CONTROL, 1),
+    ]
+
+
+def clean_run(stream, pulses, events):
+    """The same pulses sent as one plain stream: preamble, first line, accumulated lines."""
+    beats = stream.beats()
+    lines = {pulse: (start, count) for pulse, start, first, count in stream.segments
+             if first == 0 and count == model.LINE_BINS}
+    plain = beats[:PREAMBLE]
+    for pulse in pulses:
+        start, count = lines[pulse]
+        plain += [(1 if k == count - 1 else 0, beats[start + k][1]) for k in range(count)]
+    return model.run(plain, events)
+
+
+BASE_WEIGHT = scenes.WEIGHT_SHIFT | scenes.COHERENCE_MIN << 8
+
+
+# committed vectors
+
+@pytest.mark.parametrize("name", list(scenes.SCENES))
+def test_committed_vectors_match_model(name):
+    directory = scenes.CASES / name
+    beats = model.read_input_hex(directory / "input.hex")
+    events = model.read_events_hex(directory / "events.hex")
+    expected = model.read_expected_hex(directory / "expected.hex")
+    summary = model.read_summary_hex(directory / "summary.hex")
+
+    for file_name, digits in (("input.hex", 9), ("events.hex", 24), ("expected.hex", 16),
+                              ("summary.hex", 8)):
+        lengths = {len(line) for line in (directory / file_name).read_text().splitlines()}
+        assert lengths == {digits}, file_name
+
+    result = model.run(beats, events)
+    assert summary[0] == len(beats)
+    assert summary[1] == len(events)
+    assert summary[2] == len(result.frames)
+    assert len(expected) == model.FRAME_BEATS * summary[2]
+    assert expected == result.beats
+    assert summary[3] == result.status
+    assert summary[4] == model.STATUS_MASK
+
+    stream, _ = built(name)
+    assert beats == stream.beats(), "scenes.py no longer reproduces input.hex"
+
+
+@pytest.mark.parametrize("name", list(scenes.SCENES))
+def test_stream_rules(name):
+    stream, result = built(name)
+    events = sorted(stream.events, key=lambda e: e[0])
+    assert [(e[1], e[2]) for e in events[:5]] == [
+        (model.APB_WRITE, model.BLOCK_LENGTH), (model.APB_WRITE, model.AMBIGUITY_SCALE),
+        (model.APB_WRITE, model.WEIGHT), (model.APB_WRITE, model.DET_THRESHOLD),
+        (model.APB_WRITE, model.CONTROL)]
+    assert all(e[0] == 0 for e in events[:5]) and events[4][3] == 1
+
+    tlast = [t for t, _ in stream.beats()]
+    assert tlast.index(1) == PREAMBLE - 1
+    boundaries = np.array([0] + [k + 1 for k, t in enumerate(tlast) if t]
+                          + [start for _, start, _, _ in stream.segments])
+    for index, _, _, _ in events[5:]:
+        assert np.min(np.abs(boundaries - index)) >= 200, index
+    assert result.status & model.STATUS_CONFIG_PENDING == 0
+
+
+def test_committed_size():
+    total = sum(path.stat().st_size for path in scenes.CASES.rglob("*") if path.is_file())
+    assert total < 8 * 1024 * 1024
+
+
+# physical truth on the quadratic scene
+
+def test_quadratic_scene_against_truth():
+    stream, result = built("quadratic")
+    truth = scenes.quadratic_scene(101).truth
+    assert len(result.frames) == 3
+
+    x = np.arange(model.RANGE_BLOCKS) - 32.0
+    curve = scenes.quadratic_centroid(32.0 * np.arange(model.RANGE_BLOCKS) + 15.5)
+    seen = set()
+    for frame in result.frames:
+        weights = np.array([b.weight for b in frame.blocks])
+        strong = np.flatnonzero(weights >= 64)
+        assert len(strong) >= 12
+        assert np.any(weights == 0) and np.any((weights > 0) & (weights < 16))
+        assert np.any(weights == 255)
+
+        for j in strong:
+            block = frame.blocks[j]
+            assert not np.isnan(truth[j]), f"block {j} is strong without a stable scatterer"
+            assert abs(prf(block.centroid) - truth[j]) < 0.03, j
+            if abs(truth[j] % 1.0 - 0.5) > 0.02:
+                assert block.ambiguity == round(truth[j]), j
+            seen.add(block.ambiguity)
+
+        assert frame.fit.valid
+        a = np.array(frame.fit.coefficients, float) / 2.0 ** 32
+        fitted = a[0] + a[1] * x + a[2] * x * x
+        assert np.max(np.abs(fitted - curve)) < 0.03
+    assert min(seen) < 0 < max(seen) and 0 in seen
+
+
+# DR-7: wrapped sub-look difference
+
+def test_dr7_ambiguity_at_2499():
+    _, result = built("ambiguity")
+    frame = result.frames[0]
+    for j, block in enumerate(frame.blocks):
+        sign = 1 if j < 32 else -1
+        assert block.ambiguity == 2 * sign, j
+        assert abs(prf(block.centroid) - 2.499 * sign) < 0.01, j
+
+        # the sub-look angles straddle the half-cycle wrap
+        assert block.theta_up * block.theta_lo < 0
+        assert min(abs(block.theta_up), abs(block.theta_lo)) > 0.45 * 65536
+
+        # without the wrap the same angles give a wildly wrong ambiguity
+        plain = (block.theta_up - block.theta_lo) * frame.config.ambiguity_scale
+        unwrapped = (plain - block.theta_fb * 4096 + (1 << 27)) >> 28
+        assert abs(unwrapped) > 50
+
+
+# DR-8: rounding of weak block sums at OPERAND_WIDTH 14
+
+def stream_array(lines):
+    """Preamble of zeros, then whole lines with TLAST on bin 2047."""
+    preamble = np.zeros((PREAMBLE, 2), np.int64)
+    preamble[-1, 0] = 1
+    body = np.zeros((len(lines) * model.LINE_BINS, 2), np.int64)
+    body[model.LINE_BINS - 1::model.LINE_BINS, 0] = 1
+    if lines:
+        body[:, 1] = np.concatenate(lines)
+    return np.concatenate([preamble, body])
+
+
+def pack(real, imag):
+    return (np.asarray(real, np.int64) & 0xFFFF) | ((np.asarray(imag, np.int64) & 0xFFFF) << 16)
+
+
+def weak_block_lines(block, lines, target, seed):
+    rng = np.random.default_rng(seed)
+    phase = math.atan2(target[1], target[0]) / (2.0 * math.pi)
+    amplitude = 4.0 * math.sqrt(math.hypot(*target) / 32.0)
+    words = []
+    for n in range(lines):
+        noise = rng.normal(size=(2, model.LINE_BINS)) * 20.0
+        signal = np.zeros(model.LINE_BINS, complex)
+        signal[32 * block:32 * block + 32] = amplitude * np.exp(2j * np.pi * phase * n)
+        words.append(pack(np.round(signal.real + noise[0]), np.round(signal.imag + noise[1])))
+    return words
+
+
+def test_dr8_weak_block_rounding_at_width_14():
+    width = 14
+    block = 20
+    words = weak_block_lines(block, 1 + 1024, (1000, 300), seed=8)
+    events = configuration(scenes.AMBIGUITY_SCALE, 0, block_length=1024)
+    result = model.run(stream_array(words), events, width=width)
+    frame = result.frames[0]
+    angle = prf(frame.blocks[block].theta_fb) * 360.0
+    truth = math.degrees(math.atan2(300, 1000))
+    assert abs(angle - truth) < 1.0
+
+    samples = [model.line_samples(line) for line in words]
+    raw = np.array([model.line_sums(cur, prev, width)[block, :2]
+                    for prev, cur in zip(samples, samples[1:])])
+    assert np.all(np.abs(raw.mean(axis=0) - (1000, 300)) < 40)
+    assert np.array_equal(model.round_sum(raw, width).sum(axis=0), frame.sums[block, :2])
+
+    floor = (raw >> (2 * (width - 10))).sum(axis=0)
+    floor_angle = prf(model.cordic(floor[0], floor[1])[0]) * 360.0
+    assert abs(floor_angle - 11.1) < 1.5
+    assert abs(floor_angle - truth) > 4.0
+
+
+# DR-10: no fit from too few blocks
+
+@pytest.mark.parametrize("name,weighted", [("zero", 0), ("two_blocks", 2)])
+def test_dr10_invalid_fit(name, weighted):
+    _, result = built(name)
+    frame = result.frames[0]
+    assert frame.weighted_blocks == weighted
+    if name == "two_blocks":
+        assert [j for j, b in enumerate(frame.blocks) if b.weight] == list(scenes.TWO_BLOCKS)
+    assert not frame.fit.valid
+    for k, beat in enumerate(frame.beats[64:]):
+        assert beat == k << 48
+    assert result.status & model.STATUS_FIT_VALID == 0
+    assert (result.status >> 8) & 0x7F == weighted
+
+
+def test_dr10_determinant_threshold():
+    weights = [0] * model.RANGE_BLOCKS
+    weights[31:34] = [1, 1, 1]
+    centroids = [1000 * j for j in range(model.RANGE_BLOCKS)]
+    fit = model.quadratic_fit(weights, centroids, det_threshold=1)
+    assert fit.det == 4 and not fit.valid and fit.coefficients == (0, 0, 0)
+    fit = model.quadratic_fit(weights, centroids, det_threshold=0)
+    assert fit.valid and fit.coefficients[1] == 1000 << 16
+
+
+# line classing, resets and configuration timing
+
+def test_tlast_error_restarts_block():
+    stream, result = built("tlast_error")
+    assert result.status & model.STATUS_TLAST_ERROR
+    clean = clean_run(stream, range(13, 30), configuration(scenes.AMBIGUITY_SCALE, BASE_WEIGHT))
+    assert [f.beats for f in result.frames] == [f.beats for f in clean.frames]
+
+
+def test_config_change_timing():
+    stream, result = built("config_change")
+    assert len(result.frames) == 2
+    first = clean_run(stream, range(0, 17),
+                      configuration(scenes.AMBIGUITY_SCALE // 2, BASE_WEIGHT))
+    second = clean_run(stream, range(16, 49),
+                       configuration(scenes.AMBIGUITY_SCALE, (scenes.WEIGHT_SHIFT + 1) | 160 << 8,
+                                     block_length=32))
+    assert result.frames[0].beats == first.frames[0].beats
+    assert result.frames[1].beats == second.frames[0].beats
+    assert result.frames[0].beats != clean_run(stream, range(0, 17), configuration(
+        scenes.AMBIGUITY_SCALE, BASE_WEIGHT)).frames[0].beats
+
+
+def test_core_reset_keeps_registers():
+    stream, result = built("core_reset")
+    assert len(result.frames) == 1
+    weight = (scenes.WEIGHT_SHIFT - 1) | scenes.COHERENCE_MIN << 8
+    clean = clean_run(stream, range(12, 29), configuration(scenes.AMBIGUITY_SCALE, weight))
+    assert result.frames[0].beats == clean.frames[0].beats
+    assert result.status >> 16 == 1
+
+
+def test_apb_reset_restarts_with_new_configuration():
+    stream, result = built("apb_reset")
+    clean = clean_run(stream, range(10, 27), configuration(scenes.AMBIGUITY_SCALE, BASE_WEIGHT))
+    assert [f.beats for f in result.frames] == [f.beats for f in clean.frames]
+    assert result.status & 0x3 == 0 and result.status >> 16 == 1
+
+
+def test_overrun_drops_frame():
+    stream, result = built("quadratic")
+    dropped = model.run(stream.beats(), stream.events, dropped_blocks={1})
+    assert [f.beats for f in dropped.frames] == [result.frames[0].beats, result.frames[2].beats]
+    assert dropped.status & model.STATUS_OVERRUN
+    assert dropped.status >> 16 == 2
+
+
+def test_register_writes():
+    registers = model.Registers()
+    assert registers.write(model.BLOCK_LENGTH, 48)
+    assert registers.write(model.BLOCK_LENGTH, 8)
+    assert registers.block_length == 1024
+    assert not registers.write(model.BLOCK_LENGTH, 32)
+    assert registers.write(model.ID, 0) and registers.write(0x030, 1)
+    registers.sticky = 3
+    registers.write(model.STATUS, 1)
+    assert registers.sticky == 2
+
+
+# bounds stated by the specification
+
+def check_bounds(peaks, width):
+    limits = {
+        "operand": (1 << (width - 1)) - 1,
+        "fullband_product": (1 << (2 * width - 1)) - 1,
+        "sublook_product": (1 << (2 * width - 1)) - 1,
+        "power": (1 << (2 * width - 1)) - 1,
+        "fullband_block_sum": (1 << (2 * width + 4)) - 1,
+        "sublook_block_sum": (1 << (2 * width + 4)) - 1,
+        "sublook_sample": 32767,
+        "rounded_sum": (1 << 24) - 1,
+        "azimuth_sum": (1 << 35) - 1,
+        "cordic_xy": (1 << 39) - 1,
+        "magnitude": (1 << 38) - 1,
+        "S0": (1 << 14) - 1, "S1": (1 << 18) - 1, "S2": (1 << 23) - 1,
+        "S3": (1 << 27) - 1, "S4": (1 << 32) - 1,
+        "T0": (1 << 37) - 1, "T1": (1 << 41) - 1, "T2": (1 << 46) - 1,
+        "minor": (1 << 56) - 1,
+        "det": (1 << 96) - 1,
+    }
+    for name, value in peaks.values.items():
+        if name in limits:
+            assert value <= limits[name], f"{name} {value} above {limits[name]}"
+    return limits
+
+
+@pytest.mark.parametrize("name", list(scenes.SCENES))
+def test_bounds_on_scenes(name):
+    _, result = built(name)
+    check_bounds(result.peaks, model.OPERAND_WIDTH)
+    assert result.peaks.values.get("centroid", 0) < 1 << 23
+
+
+def full_scale_lines(count):
+    """Lines at full scale: steady, turning by a quarter cycle, and tones at +fs/4."""
+    phase = np.arange(model.LINE_BINS) % 4
+    steady = pack(np.full(model.LINE_BINS, 32767), np.full(model.LINE_BINS, -32768))
+    turned = pack(np.full(model.LINE_BINS, 32767), np.full(model.LINE_BINS, 32767))
+    tone = pack(np.select([phase == 0, phase == 1, phase == 2, phase == 3],
+                          [32767, -32768, -32768, 32767]),
+                np.select([phase == 0, phase == 1, phase == 2, phase == 3],
+                          [32767, 32767, -32768, -32768]))
+    return [(steady, steady, turned, tone)[n % 4] for n in range(count)]
+
+
+@pytest.mark.parametrize("width,block_length", [(10, 16), (14, 1024)])
+def test_bounds_at_full_scale(width, block_length):
+    events = configuration(0xFFFFFF, 0, block_length=block_length)
+    result = model.run(stream_array(full_scale_lines(1 + block_length)), events, width=width)
+    assert len(result.frames) == 1
+    limits = check_bounds(result.peaks, width)
+    assert result.peaks.values["rounded_sum"] > limits["rounded_sum"] // 2
+    assert result.peaks.values["fullband_block_sum"] > limits["fullband_block_sum"] // 2
+    assert result.peaks.values["sublook_sample"] == 32767
+
+
+def test_bounds_of_the_fit():
+    xs = np.arange(model.RANGE_BLOCKS) - 32
+    peaks = model.Peaks()
+    for pattern in ("all", "negative", "positive"):
+        weights = [255 if pattern == "all" or (x < 0) == (pattern == "negative") else 0
+                   for x in xs]
+        for sign in (1, -1):
+            centroids = [sign * ((1 << 23) - 1 if x >= 0 else -(1 << 23)) for x in xs]
+            model.quadratic_fit(weights, centroids, 1, peaks)
+            model.quadratic_fit(weights, [-(1 << 23)] * len(xs), 1, peaks)
+    limits = check_bounds(peaks, model.OPERAND_WIDTH)
+    for name in ("S0", "S1", "S3", "T0", "T1"):
+        assert peaks.values[name] > limits[name] // 2, name
+
+
+def test_operand_width_follows_package(tmp_path):
+    package = tmp_path / "dce_pkg.sv"
+    package.write_text("package dce_pkg;\n  localparam int OPERAND_WIDTH = 14;\nendpackage\n")
+    assert model.package_operand_width(package) == 14
+    text = model.PACKAGE_PATH.read_text()
+    assert f"localparam int OPERAND_WIDTH = {model.OPERAND_WIDTH};" in text
