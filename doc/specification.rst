@@ -235,7 +235,9 @@ from another line counts as zero. Sub-look sample ``m`` is formed when bin ``2m 
 TLAST, the last two samples of a line need bins 2048 to 2051, which are zero. If the next line follows at
 once, its samples advance the delay line (and count as zero for the old line). In a cycle with no accepted
 beat, the delay line advances on an internal zero sample until the line's last sub-look sample is out, so a
-stream that stops after TLAST still completes its line. The sub-look path keeps its own sample index and
+stream that stops after TLAST still completes its line. Once the next line's first beat has entered, no zero is
+inserted any more, because a zero would then fall between that line's own samples. A stream that pauses one to
+three beats into a new line therefore holds the previous line's last sub-look block until those beats arrive. The sub-look path keeps its own sample index and
 range-block strobe, so sub-look block ``j`` covers the same 32 bins as full-band block ``j``.
 
 Range-block and azimuth accumulation

@@ -36,14 +36,8 @@ package dce_pkg;
     logic        enable;
   } dce_config_t;
 
-  localparam dce_config_t CONFIG_RESET = '{
-    det_threshold: 32'd1,
-    coherence_min: 8'd0,
-    weight_shift: 6'd20,
-    ambiguity_scale: 24'd0,
-    block_log2: 4'd10,
-    enable: 1'b0
-  };
+  // det_threshold 1, coherence_min 0, weight_shift 20, ambiguity_scale 0, block_log2 10, enable 0
+  localparam dce_config_t CONFIG_RESET = {32'd1, 8'd0, 6'd20, 24'd0, 4'd10, 1'b0};
 
   typedef struct packed {
     logic [3:0] applied_block_log2;
