@@ -50,7 +50,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dce_tb",
+    "files": [
+      "tb/dce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=overrun",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tlast_error",
+      "+test=config_change",
+      "+test=ambiguity",
+      "+test=zero",
+      "+test=two_blocks"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/dce_model.py",
   "macros": [

@@ -1,0 +1,40 @@
+include = "signoff/dce.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dce/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dce/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dce/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/dce.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/dce.sdc"]
+vars = { SIGNOFF_MODE = "scan_shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned and the byte offset within a word is ignored"
+
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
