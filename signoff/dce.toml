@@ -7,6 +7,43 @@ synth = "build/flow/results/ihp-sg13g2/dce/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dce/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dce/base/6_final.gds"
 
+# scan ports: 40% of their clock's period each way; chain 7 starts in the apb domain
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.478]
+output_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# functional ports keep their functional budgets while shifting
+[[timing.port]]
+name = "s_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["scan_shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
