@@ -269,13 +269,601 @@ words ``4j`` (``j`` = 0 to 63) and then words 1, 5 and 9. The work takes under 2
 Memories
 --------
 
-========================== ================================= ============================================
-Instance                   Macro                             Contents
-========================== ================================= ============================================
-``u_fb_bank0``, ``u_fb_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist  previous full-band line
-``u_sl_bank0``, ``u_sl_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist  previous sub-look line
-``u_acc_ping``, ``u_acc_pong`` RM_IHPSG13_1P_256x64_c2_bm_bist  azimuth sums, four words a range block
-========================== ================================= ============================================
+============================== =============================== ======================================
+Instance                       Macro                           Contents
+============================== =============================== ======================================
+``u_fb_bank0``, ``u_fb_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist previous full-band line
+``u_sl_bank0``, ``u_sl_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist previous sub-look line
+``u_acc_ping``, ``u_acc_pong`` RM_IHPSG13_1P_256x64_c2_bm_bist azimuth sums, four words a range block
+============================== =============================== ======================================
 
 Every macro sits behind a wrapper (``sram_512x64``, ``sram_256x64``) with ``A_DLY`` tied high, the BIST inputs
 low and ``A_BM`` following the write enable. The 1024x64 macro is withdrawn and is not used.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, asynchronous to each other. ``core_clk`` runs everything but the register file, and
+``apb_clk`` runs the APB slave, the register file and the APB side of both crossings. Keeping the bus clock
+apart lets the core run at the rate its stream needs, as in "Hardware/software interface for high-performance
+space computing with FPGA coprocessors" (section 6, flight architecture).
+
+============ ======== ==================== ================ ==========================================
+Clock        Port     ``func``             ``scan_shift``   Domain
+============ ======== ==================== ================ ==========================================
+``core_clk`` ``clk``  115 MHz (8.695 ns)   25 MHz (40 ns)   stream ports, datapath, macros
+``apb_clk``  ``pclk`` 50 MHz (20 ns)       25 MHz (40 ns)   APB slave, registers, status shadows
+============ ======== ==================== ================ ==========================================
+
+While shifting, both clock ports carry the tester's shift clock under the same clock names. No clock is
+generated inside the block and none leaves it.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously and released
+through ``reset_sync`` (``u_core_reset``, ``u_apb_reset``), two flip-flops in its own domain. With ``test_mode``
+high the synchronizer's output follows its pin, so a tester controls every reset directly. What a reset of one
+domain alone does is given in :doc:`interface`.
+
+Every signal that crosses between the domains passes one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Use
+   * - ``sync_bits``
+     - Two flip-flops with a reset value. It carries the request, acknowledge and loaded flags of each
+       handshake, and each side's view of the other side's reset.
+   * - ``reset_sync``
+     - Release of ``rst_n`` and ``presetn``, with the ``test_mode`` bypass.
+   * - ``pulse_handshake``
+     - Four-phase request and acknowledge around data held in the source domain: ``u_config_crossing`` from
+       the APB side to the core and ``u_status_crossing`` from the core to the APB side. The held data is
+       loaded under a clock gate, has no reset and does not change from request to acknowledge. The
+       destination captures it under its own clock gate, at least two destination cycles after the request.
+
+The first flip-flop of every synchronizer is named ``stage1``, which the scan stitching and the floorplan check
+look for.
+
+Two modes are timed for sign-off. The flow reads the same constraints with no mode set.
+
+============== ============= ============= ================================ ======================================
+Mode           ``scan_en``   ``test_mode`` Clocks                           Use
+============== ============= ============= ================================ ======================================
+``func``       0             0             115 MHz and 50 MHz               operation
+``scan_shift`` 1             1             25 MHz on both ports             shifting the chains
+flow           free          free          115 MHz and 50 MHz               placement, clock tree, repair, routing
+============== ============= ============= ================================ ======================================
+
+With both test controls free, the flow times the scan paths at the functional periods, which is stricter than
+shifting at 25 MHz, and it times the reset bypass too. Capture after a shift is not a mode of its own, because
+its paths are the functional ones.
+
+Constraints
+-----------
+
+The constraints of every mode are in ``flow/dce.sdc``. Sign-off sets ``SIGNOFF_MODE`` to ``func`` or
+``scan_shift``. The flow sets nothing and gets the flow mode. The specification's limits stand in
+``signoff/dce.limits.toml``, and the budgets of the scan ports and of the shift mode, which this section
+derives, in ``signoff/dce.toml``.
+
+Clocks and variation
+~~~~~~~~~~~~~~~~~~~~
+
+======================= ======================== ================== ==========================================
+Item                    ``func`` and flow        ``scan_shift``     Rule
+======================= ======================== ================== ==========================================
+``core_clk`` period     8.695 ns                 40 ns
+``apb_clk`` period      20 ns                    40 ns
+Setup uncertainty       0.261 ns and 0.6 ns      1.2 ns on both     3% of the period
+Hold uncertainty        0.05 ns                  0.05 ns
+Derates                 0.95 early, 1.05 late    same               cells and nets, every corner
+Input driver            ``sg13g2_buf_4``         same               every input
+Output load             20 fF                    same               every output
+======================= ======================== ================== ==========================================
+
+The clocks are ideal until the tree is built. After clock-tree synthesis the flow sets ``clock_tree_built``,
+propagates both clocks and reads the constraints again (``flow/post_cts.tcl``), so that repair works on
+budgets that count from the built tree.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget is the time taken outside the block, and it counts from the mean clock arrival at the block's
+registers. The SDC gets its reference from ``at_mean_arrival``, which gives the clock alone before the tree and,
+once the tree is built, the clock with a reference pin: the register clock pin nearest the mean arrival at
+every corner. Clock gates and macros do not count in the mean. What is left inside is the period less the
+budget and the setup uncertainty. Every ``-min`` budget is 0.
+
+.. list-table:: Budgets in ``func`` (ns)
+   :header-rows: 1
+   :widths: 46 12 10 10 22
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Left inside
+   * - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid`` (in), ``s_axis_tready`` (out)
+     - ``core_clk``
+     - 3.5
+     - 3.5
+     - 4.934
+   * - ``m_axis_tready`` (in), ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (out)
+     - ``core_clk``
+     - 3.9
+     - 3.9
+     - 4.534
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata`` (in), ``prdata``, ``pready``, ``pslverr`` (out)
+     - ``apb_clk``
+     - 11.0
+     - 11.0
+     - 8.4
+   * - ``scan_in[6:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``core_clk``
+     - 3.478
+     - 3.478
+     - 4.956
+   * - ``scan_in[7]``
+     - ``apb_clk``
+     - 8.0
+     -
+     - 11.4
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 0
+     -
+     - constant in both modes
+   * - ``rst_n``, ``presetn``
+     - own domain
+     - 0
+     -
+     - bounded below
+
+The backward signal of each stream carries the budget of its stream. An APB input and an APB output together
+take 11 + 11 + 0.6 = 22.6 ns of the 20 ns period, so no APB output may depend combinationally on an APB input
+(DR-12).
+
+The scan ports get 40% of their clock's period each way. They run to the chip's test pins over wiring that the
+block cannot see, so the outside gets a fixed share, and the 60% left inside is ample for the wire and buffer
+between a port and the first or last flop of its chain. Chain 7 starts with the APB registers, so ``scan_in[7]``
+counts on ``apb_clk`` (0.4 x 20 = 8.0 ns), and every chain ends in the core domain, so every ``scan_out`` counts on
+``core_clk`` (0.4 x 8.695 = 3.478 ns). The scan ports keep a budget in ``func`` as well, because ``scan_out`` is
+then the output of a functional register and ``scan_in`` reaches the scan data pins.
+
+In ``scan_shift`` the scan ports get 0.4 x 40 = 16 ns each way. The functional ports keep their ``func``
+budgets in nanoseconds, because the outside delay belongs to the neighbours' registers and wires and does not
+grow with the period. They are timed while shifting because the shift clock runs the same registers.
+
+.. list-table:: Budgets in ``scan_shift`` (ns)
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Ports
+     - Input
+     - Output
+     - Left inside at 40 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16.0
+     - 16.0
+     - 22.8
+   * - Sample stream
+     - 3.5
+     - 3.5
+     - 35.3
+   * - Estimate stream
+     - 3.9
+     - 3.9
+     - 34.9
+   * - APB
+     - 11.0
+     - 11.0
+     - 27.8
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 12 16
+
+   * - Paths
+     - Exception
+     - ``func``
+     - ``scan_shift``
+     - Hold
+   * - ``apb_clk`` to ``core_clk``
+     - ``set_max_delay -ignore_clock_latency``, one ``core_clk`` period
+     - 8.695 ns
+     - 40 ns
+     - cut
+   * - ``core_clk`` to ``apb_clk``
+     - ``set_max_delay -ignore_clock_latency``, one ``apb_clk`` period
+     - 20 ns
+     - 40 ns
+     - cut
+   * - from ``rst_n``
+     - ``set_max_delay -ignore_clock_latency``, one ``core_clk`` period
+     - 8.695 ns
+     - 40 ns
+     - cut
+   * - from ``presetn``
+     - ``set_max_delay -ignore_clock_latency``, one ``apb_clk`` period
+     - 20 ns
+     - 40 ns
+     - cut
+
+Every crossing ends in a synchronizer's first stage or in a register that captures data held under a handshake. The
+held data is stable from the request until the acknowledge, and the request reaches the destination through two
+flip-flops, so a bound of one destination period on the data keeps every bit settled before the capture that the
+synchronized request enables. The same bound keeps the wire to a synchronizer's first stage short. The bound
+ignores clock latency because the latencies of two asynchronous trees have no relation to each other. Hold between
+unrelated clocks means nothing, so it is cut both ways. In ``scan_shift`` both ports carry one clock, yet the cut
+stays safe: the crossings' data pins capture nothing while ``scan_en`` is high, and chain 7 enters the core domain
+through a lockup latch that holds its data for half a period.
+
+Both resets are asserted asynchronously and released through their synchronizer, so only the time the pin
+takes to reach its loads is bounded, to one period of its domain, and hold is cut. In ``func`` the loads are
+the two synchronizer stages. With ``test_mode`` high they are every flip-flop of the domain.
+
+``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func`` and at 1 in ``scan_shift``. Their
+input delay of 0 only keeps them constrained in the flow. No clock groups, setup false paths or
+multicycle paths are used, and each exception carries its reason in the SDC.
+
+Floorplan
+---------
+
+Figures of the run name the report or log they come from. Reports are in
+``build/flow/reports/ihp-sg13g2/dce/base/`` and logs in ``build/flow/logs/ihp-sg13g2/dce/base/``. Results
+(``.odb``, ``.tcl``) are in ``build/flow/results/ihp-sg13g2/dce/base/``.
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized area by ``scripts/outline.tcl`` (``make outline``), which writes
+``flow/outline.mk``. It prices every cell in ``synth_stat.txt`` at its slow-corner Liberty area, leaves out the
+synthesis buffers (the floorplan removes them), adds the growth of every flip-flop into its scan twin, adds
+the macros, and divides by the 52% starting utilization. The width is ``sqrt(1.5 x area)`` rounded to the
+0.48 um site, and the height is the width over 1.5 rounded to the 3.78 um row, so the long side is south and
+the ratio is 1.5:1 within one row. The die adds 10.08 um (21 sites) at each side and 11.34 um (three rows) at
+the bottom and top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Quantity
+     - Figure
+     - From
+   * - Standard cells without synthesis buffers (30,480 cells)
+     - 0.4737 mm2
+     - ``synth_stat.txt``
+   * - Synthesis buffers, left out (8,056 cells)
+     - 0.0670 mm2
+     - ``synth_stat.txt``
+   * - Scan replacement, 4,830 x (63.50 - 48.99) um2
+     - 0.0701 mm2
+     - ``2_1_floorplan.log`` (FLW-0903)
+   * - Cells after scan replacement
+     - 0.5439 mm2
+     - ``make outline``
+   * - Macros, 4 x 150,102 + 2 x 93,181 um2
+     - 0.7868 mm2
+     - macro Liberty
+   * - Core at 52%
+     - 2.5589 mm2
+     - ``make outline``
+   * - Core from the present synthesis
+     - 1959.36 by 1307.88 um
+     - ``make outline``
+   * - Core in ``flow/outline.mk`` (first estimate, 0.61 mm2 of cells)
+     - 2004.00 by 1334.34 um, 2.6740 mm2
+     - ``2_1_floorplan.log`` (IFP-0101, IFP-0102)
+   * - Die in ``flow/outline.mk``
+     - 2024.16 by 1357.02 um
+     - ``2_1_floorplan.log`` (IFP-0100)
+   * - Utilization after scan replacement and tie cells
+     - 51.1% (1,367,493 um2)
+     - ``2_4_floorplan_pdn.log``
+   * - Utilization after detailed placement
+     - 52.1%
+     - ``check_floorplan.log``
+
+The run uses the first estimate in ``flow/outline.mk``, which is redone by ``make outline`` at RTL freeze. Two
+effects of the present synthesis must be handled then:
+
+- The floorplan's tie repair adds 5,080 tie cells (0.0369 mm2, RSZ-0042 in ``2_1_floorplan.log``) that the
+  script does not count, so the new outline starts at 53.4% instead of 52%. That is within the 3 points that
+  ``scripts/check_floorplan.tcl`` allows.
+- The spine shrinks from 334.40 um to 289.76 um, which is narrower than the north pin field (see the pins
+  below).
+
+Macro rows
+~~~~~~~~~~
+
+The six macros stand in two columns and three rows. The two banks of each line buffer face each other across
+channel X at the same x, so bit ``k`` of both banks sits at one x with the bank select and the capture register
+between them.
+
+.. list-table:: Rows from north to south (``2_2_floorplan_macro.log``, MPL-0035 and FLW-0916)
+   :header-rows: 1
+   :widths: 12 20 20 20 12 16
+
+   * - Row
+     - y (um)
+     - West column
+     - East column
+     - Orientation
+     - Pins face
+   * - A
+     - 1154.34 to 1345.68
+     - ``u_fb_bank0``
+     - ``u_sl_bank0``
+     - R0
+     - south, into channel X
+   * - Channel X
+     - 804.34 to 1154.34
+     - full-band capture, bank select, correlator, range accumulators
+     - sub-look capture, bank select, correlator, range accumulators
+     -
+     -
+   * - B
+     - 613.00 to 804.34
+     - ``u_fb_bank1``
+     - ``u_sl_bank1``
+     - MX
+     - north, into channel X
+   * - C
+     - 474.22 to 593.00
+     - ``u_acc_ping``
+     - ``u_acc_pong``
+     - R0
+     - south, into the south band
+   * - South band
+     - 11.34 to 474.22
+     - standard cells
+     - standard cells
+     -
+     -
+
+The south band holds the azimuth accumulator, the phase and fit units, and the sample input and estimate
+output near their pins at the south-west corner.
+
+Row A lies against the north edge of the core (1345.68 - 191.34 = 1154.34). Channel X is 350 um
+(``DCE_CHANNEL_X``), so row B starts at 1154.34 - 350 - 191.34 = 613.00. Row C stands one 20 um halo below B
+(613.00 - 20 - 118.78 = 474.22), back to back with it, and the south band takes the remaining 462.88 um. No macro
+lies against the south edge, so the pin field and the stream buses keep Metal2 to Metal5 there. Channel X is a
+set value and has not yet been sized from a placement density map (DR-13).
+
+Columns and spine
+~~~~~~~~~~~~~~~~~
+
+The column gap is set to 50 um (``DCE_COLUMN_GAP``) and snapped to the site grid, which gives 50.40 um on the
+west and 50.24 um on the east (FLW-0913), inside the 40 to 60 um of the plan. The west column spans x = 60.48
+to 844.96 um and the east column x = 1179.36 to 1963.84 um. The spine is what the outline leaves between them:
+
+   2004.00 - 2 x 784.48 - 50.40 - 50.24 = 334.40 um
+
+``flow/macros.tcl`` stops below 200 um and ``scripts/check_floorplan.tcl`` fails there. The north pin field
+sets a higher floor (293.76 um at its present pitch, below), which the outline from the present synthesis
+(289.76 um) misses.
+
+Halos and blockages
+~~~~~~~~~~~~~~~~~~~
+
+Rows end 20 um (``DCE_HALO``) from every macro, so no cell sits against a macro's pins. The cut turns 353 rows
+into 663 (``2_3_floorplan_tapcell.log``, ODB-0303). Soft blockages keep cells out of both column gaps
+(x = 10.08 to 60.48 um and 1963.84 to 2014.08 um) beside the macros and 20 um past them:
+
+- beside row A, from y = 1134.34 um to the north edge,
+- beside rows B and C, from y = 454.22 to 824.34 um.
+
+The gaps carry the sample bus up to channel X and the macros' side wiring. Beside channel X and the south band
+they stay open. The macro power grid keeps a further 2 um halo.
+
+Pins
+~~~~
+
+Every signal pin is on Metal2, 0.2 um wide and 1.0 um deep, placed by ``flow/pins.tcl`` in a fixed order from
+west to east. The streams are on the south edge, eight tracks (3.84 um) apart from the west corner. The rest
+are on the north edge, six tracks (2.88 um) apart and centred on the spine. The positions below are the pin
+centres in ``3_2_place_iop.tcl``.
+
+.. list-table:: South edge (y = 0)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - x (um)
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``
+     - 20.16 to 139.20
+   * - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 143.04, 146.88, 150.72
+   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
+     - 154.56 to 396.48
+   * - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 400.32, 404.16, 408.00
+
+.. list-table:: North edge (y = 1357.02)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - x (um)
+   * - ``paddr[0]`` to ``paddr[11]``
+     - 865.44 to 897.12
+   * - ``psel``, ``penable``, ``pwrite``
+     - 900.00, 902.88, 905.76
+   * - ``pwdata[0]`` to ``pwdata[31]``
+     - 908.64 to 997.92
+   * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
+     - 1000.80, 1003.68, 1006.56, 1009.44
+   * - ``prdata[0]`` to ``prdata[31]``
+     - 1012.32 to 1101.60
+   * - ``pready``, ``pslverr``
+     - 1104.48, 1107.36
+   * - ``test_mode``, ``scan_en``
+     - 1110.24, 1113.12
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - 1116.00 to 1136.16
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - 1139.04 to 1159.20
+
+The 102 south pins take 101 x 3.84 = 387.84 um, under the west column gap and the west part of the south band.
+The 103 north pins take 102 x 2.88 = 293.76 um and leave 20.48 um and 20.16 um of the 334.40 um spine. A spine
+narrower than the field stops ``flow/pins.tcl`` (FLW-0921), so at six tracks the spine must be at least 293.76 um.
+At five tracks the field would take 244.80 um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5. TopMetal1 carries the supply alone, and the block draws nothing on TopMetal2.
+``scripts/check_floorplan.tcl`` checks both on the placed database.
+
+Power grid
+----------
+
+The block owns Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip's grid. ``flow/pdn.tcl`` builds
+the grid as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Use
+   * - Metal1
+     - Follow-pin rails, 0.44 um wide, on every row.
+   * - TopMetal1
+     - Vertical straps, 2.2 um wide, a VDD and VSS pair every 75.6 um (20 rows), the two nets 37.8 um apart.
+       The first VSS strap is centred 13.6 um in from the west edge of the core. Each strap runs the full
+       height of the die and is a supply pin. A via stack joins the rails at every crossing.
+   * - Metal5
+     - Horizontal straps over each macro, 2.0 um wide at a 20 um pitch, that cross the macro's Metal4
+       ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are tied up to the TopMetal1 straps above.
+
+``VDDARRAY!`` joins ``VDD``. There is no ring. The floorplan database (``2_4_floorplan_pdn.odb``) holds 26 VDD
+and 27 VSS straps on TopMetal1.
+
+Static IR drop is limited to 3% of 1.2 V (36 mV) on each of VDD and VSS, fed from the TopMetal1 pins. At the
+chip, the drop from the pads to a cell passes the chip's TopMetal2 grid and then the block's grid, and the two
+add. The block therefore gets only its share of the chip's total. If the chip's own limit is 5%, its grid may
+drop 2% (24 mV) up to the block's pins.
+
+The estimate below rests on the power that ``5_global_route.rpt`` reports at the slow corner with default
+activity (135 mW, of which 13.6 mW in the macros). The figure that counts comes from the sign-off's IR check on
+the routed database with the workload's activity, which has not been run.
+
+.. list-table:: IR-drop estimate for each rail
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Figure
+   * - Cell current, 121 mW at 1.2 V over 1.89 mm2 of rows
+     - 101 mA, 0.20 uA per um of rail
+   * - Metal1 rail, 0.135 ohm/sq at 0.44 um (0.31 ohm/um), fed both ends every 75.6 um
+     - 15 uA a feed, 0.04 mV at mid-span
+   * - Via stack from Metal1 to TopMetal1, one cut a layer at worst (84 ohm)
+     - 1.3 mV
+   * - Macros, 1.9 mA each over about 90 Metal5 to TopMetal1 crossings of each net
+     - about 20 uA a crossing, under 0.1 mV
+
+So the estimated drop stays below about 2 mV, well inside 36 mV.
+
+Clock tree
+----------
+
+``clk`` enters at x = 1006.56 um on the north edge, in the spine. The register tree is built by the flow's
+clock-tree synthesis from ``sg13g2_buf_16``, with a buffer at most every 100 um and leaves of at most eight sinks
+(``CTS_CLUSTER_SIZE``), which matches the fanout limit of 8 in the Liberty. After global routing no net breaks
+that limit (``5_global_route.rpt``, max fanout violation count 0). Clock gating is written into the RTL through
+``clock_gate``: 77 gates, 69 on ``core_clk`` and 8 on ``apb_clk``, each with its test enable on ``scan_en``. Only
+228 register sinks (202 on ``core_clk``, 26 on ``apb_clk``) hang on the ungated clock nets, so about 95% of the
+4,830 flip-flops are gated (``4_1_cts.log``, CTS-0010 and CTS-0011).
+
+The macros take their clock from a branch of their own (DR-11). Before the tree is built
+(``flow/pre_cts.tcl``), their clock pins leave the register net. Afterwards (``flow/macro_clock.tcl``), an
+``sg13g2_buf_16`` at the clock entry drives a trunk to one ``sg13g2_buf_8`` beside each macro's clock pin, and
+long wires are repeated at 400 um. The macros are thereby clocked ahead of the registers by most of the tree's
+insertion delay, which their input hold needs: the macro Liberty asks for up to 1.14 ns of hold at the slow
+corner and 0.48 ns at the fast corner on ``A_DIN`` and ``A_BM``, and a register launches only a clock-to-output
+and a short wire after its own edge. The aim is an advance of 0.85 ns slow and 0.35 ns fast, and hold repair
+covers the rest.
+
+.. list-table:: Macro clock after repair (``4_1_cts.log``, FLW-0941 and the hold reports after it)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - Macro hold on ``A_DIN``, ``A_BM`` (macro Liberty)
+     - 1.05 to 1.14 ns
+     - 0.41 to 0.48 ns
+   * - Advance aimed for
+     - 0.85 ns
+     - 0.35 ns
+   * - Mean register clock arrival
+     - 2.624 ns
+     - 1.240 ns
+   * - Macro clock arrival
+     - 0.817 to 1.163 ns
+     - 0.379 to 0.557 ns
+   * - Advance
+     - 1.461 to 1.807 ns
+     - 0.683 to 0.861 ns
+   * - Worst hold slack at a macro input
+     - 0.92 ns
+     - 0.49 ns
+
+These figures are estimates: they rest on placement parasitics and on the macros' Liberty models, and they
+are checked again with extracted parasitics at sign-off. The same advance is taken from the setup of the paths
+into the macros and given to the read path. After repair the worst setup slack over all paths is 0.30 ns and
+the worst hold slack 0.04 ns in the flow's mode (``4_1_cts.log``). Repair inserted 480 hold buffers for 460
+endpoints (RSZ-0046, RSZ-0032). Note that ``4_cts_final.rpt`` is written before the constraints are read again
+and before repair, so its hold paths count the inputs from the ideal edge and are not the figures of the
+built tree.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan (``flow/scan_replace.tcl``), before the power
+grid, with its scan enable on ``scan_en``. The twin keeps the register's name. After global placement
+``flow/scan_stitch.tcl`` stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one
+flip-flop (4,830 / 8 = 603.75). The core registers are cut into eight strips from west to east by count. Each
+strip is walked down its west half and back up its east half in 20 um bands, so both ends of every chain lie
+to the north, near the scan pins.
+
+.. list-table:: Chains (``scan_chains.txt``, ``3_3_place_gp.log`` FLW-0936, ``check_floorplan.log``)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Chain
+     - Flops
+     - Contents
+   * - 0 to 5
+     - 604 each
+     - core registers
+   * - 6
+     - 603
+     - core registers
+   * - 7
+     - 603
+     - the 255 APB registers, then the lockup latch ``scan_lockup_7``, then 348 core registers from the strip
+       under the APB registers
+
+The lockup latch (``sg13g2_dllrq_1``, reset tied off) is transparent while the last APB register's clock is low, so
+the core register after it sees data that holds for half a period. Chain 7 thus ends in the core domain like the
+others. No chain ends on a synchronizer's first stage. Where a ``stage1`` register would end a chain, the last
+register of the chain that is not a first stage is moved to its end. The macros are not in the chains.
+
+``scan_en`` also drives the test enable of every clock gate, so every gated clock runs while shifting.
+``test_mode`` switches both reset synchronizers to their pins, so the tester holds or releases reset directly
+and no synchronizer holds the block in reset during a shift. A full load takes 604 shift cycles, 24.16 us at
+25 MHz.
+
+The RTL ties ``scan_out`` low and its netlist has no chains. ``signoff/dce.toml`` therefore lists the scan ports
+as inserted at layout, with ``scan_en`` held at 0 for equivalence. ``scripts/check_floorplan.tcl`` traces every
+chain on the placed database, checking lengths, the lockup latch between the domains and the last register of
+each chain.
