@@ -173,7 +173,10 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-stage synchronizer in their own
-domain. With ``test_mode`` high, each synchronizer output follows its pin.
+domain. With ``test_mode`` high, each synchronizer output follows its pin. Each reset must be held low for at
+least 40 ns (two ``pclk`` periods), so that the other domain sees it. When ``rst_n`` rises between two ``clk``
+edges, ``s_axis_tready`` rises at the third rising edge of ``clk`` after it, and the first beat offered is
+accepted at the fourth.
 
 ======================== ======================================================================================
 Event                    Behaviour
