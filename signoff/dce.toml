@@ -2,10 +2,13 @@ include = "signoff/dce.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/dce/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dce/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dce/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dce/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # scan ports: 40% of their clock's period each way; chain 7 starts in the apb domain
 [[timing.port]]

@@ -1,0 +1,74 @@
+export DESIGN_NAME = dce
+export DESIGN_NICKNAME = dce
+export PLATFORM = ihp-sg13g2
+
+DCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export DCE_FLOW = $(DCE_ROOT)/flow
+
+# the copy without the withdrawn macro, made by the top Makefile
+export PLATFORM_DIR = $(DCE_ROOT)/build/platform/ihp-sg13g2
+
+# sources, in the order that sign-off reads them
+DCE_SOURCES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DCE_ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(DCE_ROOT)/,$(DCE_SOURCES))
+export SDC_FILE = $(DCE_FLOW)/dce.sdc
+export DCE_SDC = $(SDC_FILE)
+
+# macros, with their views at both corners
+DCE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(DCE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(DCE_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(DCE_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(DCE_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(DCE_MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# synthesis, mapped against the slow corner
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export LIB_FILES = $(SLOW_LIB_FILES)
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+include $(DCE_FLOW)/outline.mk
+export DCE_UTILIZATION = 0.52
+export MAKE_TRACKS = $(DCE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(DCE_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(DCE_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(DCE_FLOW)/macros.tcl
+export DCE_CHANNEL_X = 350
+export DCE_COLUMN_GAP = 50
+export DCE_HALO = 20
+export POST_MACRO_PLACE_TCL = $(DCE_FLOW)/pins.tcl
+export TAPCELL_TCL = $(DCE_FLOW)/rows.tcl
+export PDN_TCL = $(DCE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement, with the chains stitched after global placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DCE_FLOW)/scan_stitch.tcl
+export DCE_SCAN_CHAINS = 8
+export POST_DETAIL_PLACE_TCL = $(DCE_FLOW)/supplies.tcl
+
+# clock tree, repaired once the port budgets follow it
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(DCE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DCE_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+
+# repair leaves room for what routing adds: 0.08 ns of hold margin ended at 0.01 ns at the fast corner, and
+# slews and loads estimated before routing rose up to 18% and 25% past their limits once routed
+export HOLD_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 25
+
+# routing, fill cells without decap
+export PRE_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
