@@ -66,10 +66,11 @@ Azimuth blocks and frames
 -------------------------
 
 An azimuth block is ``BLOCK_LENGTH`` accumulated lines, counted from the first accumulated line after a reset,
-an enable or a restart. The next block starts with the next line, which is accumulated as well. ``BLOCK_LENGTH``
-is read when a block starts, so a write in mid-block applies from the next block, and a block ends on the first
-count at or beyond its length. ``AMBIGUITY_SCALE``, ``WEIGHT_SHIFT``, ``COHERENCE_MIN`` and ``DET_THRESHOLD`` are
-taken when a block ends and hold for the whole of its frame.
+an enable or a restart. The next block starts with the next line, which is accumulated as well. A block ends on
+the first count at or beyond its length. All settings of a block (``BLOCK_LENGTH``, ``AMBIGUITY_SCALE``,
+``WEIGHT_SHIFT``, ``COHERENCE_MIN`` and ``DET_THRESHOLD``) are read together when the block starts and hold for
+the whole block and its frame. So a write in mid-block applies from the next block, and a frame is always worked
+out with the settings under which its lines were collected.
 
 After each block a frame of 67 beats is sent on ``m_axis``. The frame is sent within 20,000 cycles of the end of
 its block while ``m_axis_tready`` is high, and the next block ends no sooner than 32,768 cycles later.
@@ -201,7 +202,9 @@ Where requests meet
 -------------------
 
 - Configuration write during a block. The new values reach the core within about ten ``pclk`` and ``clk``
-  cycles, and apply at the next block start (``BLOCK_LENGTH``) or block end (the others). ENABLE applies at once.
+  cycles, and apply from the next block start. ENABLE applies at once. The core reads a block's settings when
+  its first line's first range-block record is summed (a restart) or when the previous block's last record is
+  summed, so a write that reaches the core within a line of a block start may apply to either block.
 - Two writes close together. Both reach the core in order, or the second replaces the first before the core
   applies it. The outcome is always the last value written.
 - Event and clearing write in one cycle. The event wins and the bit stays set.

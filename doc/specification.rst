@@ -250,7 +250,10 @@ The seven rounded sums then go to the azimuth accumulator as one record, with th
 The azimuth accumulator adds each record into its four words in the accumulating bank by read-modify-write.
 The first accumulated line of a block writes without reading. It is marked by a flag that is set at the start
 of a block and cleared after the last record of the first accumulated line, never by the pulse index, because
-a first line is not accumulated. A block ends after the last record of its ``N``-th accumulated line. The
+a first line is not accumulated. A line cut short by an early TLAST never delivers the record of range block
+63, so it can neither clear the flag nor end a block. The restart that follows sets the flag again, and the next
+accumulated line writes all 64 blocks of the bank without reading, whatever an earlier frame left in it.
+A block ends after the last record of its ``N``-th accumulated line. The
 banks then swap, and the phase unit, fit unit and estimate output own the finished bank until the frame has
 been sent. If a block ends while the other bank is still owned, the finished block is discarded, the same bank
 starts the next block (its first line writes without reading), and the overrun event is raised.
@@ -258,8 +261,11 @@ starts the next block (its first line writes without reading), and the overrun e
 Frame processing
 ~~~~~~~~~~~~~~~~
 
-At the swap, the phase and fit units take their own copy of ``AMBIGUITY_SCALE``, ``WEIGHT_SHIFT``,
-``COHERENCE_MIN`` and ``DET_THRESHOLD``. The phase unit reads each block's four words, runs the three CORDICs
+The azimuth accumulator copies the whole configuration when a block starts, at its restart record or at the
+previous block's last record, where it also reads ``BLOCK_LENGTH``. At the swap this copy passes to the phase
+and fit units, which use ``AMBIGUITY_SCALE``, ``WEIGHT_SHIFT``, ``COHERENCE_MIN`` and ``DET_THRESHOLD`` from it. A
+frame is therefore worked out with the settings under which its lines were collected, even when the next
+block's settings have already arrived. The phase unit reads each block's four words, runs the three CORDICs
 one step a cycle, and writes the block's centroid beat back into word ``4j``. The fit unit then reads the 64
 beats, forms the sums, computes the four determinants with a shared iterative multiplier, divides with a
 restoring divider, and writes the three coefficient beats into words 1, 5 and 9. The estimate output streams

@@ -458,12 +458,13 @@ class Core:
         self.previous = None
         self.count = 0
         self.length = None
+        self.config = None
         self.sums = np.zeros((RANGE_BLOCKS, 7), np.int64)
 
     def restart(self):
         self.count = 0
 
-    def accumulate(self, line, start_length):
+    def accumulate(self, line, start_length, start_config):
         samples = line_samples(line)
         if self.previous is not None:
             rounded = round_sum(line_sums(samples, self.previous, self.width, self.peaks),
@@ -471,6 +472,7 @@ class Core:
             self.peaks.note_array("rounded_sum", rounded)
             if self.count == 0:
                 self.length = start_length
+                self.config = start_config
                 total = rounded
             else:
                 total = self.sums + rounded
@@ -489,7 +491,7 @@ class Core:
             self.dropped.append(number)
             self.registers.sticky |= STATUS_OVERRUN
             return
-        frame = process_frame(self.sums, self.registers.frame_config(), self.peaks)
+        frame = process_frame(self.sums, self.config, self.peaks)
         self.frames.append(frame)
         self.registers.fit_valid = int(frame.fit.valid)
         self.registers.weighted_blocks = frame.weighted_blocks
@@ -530,6 +532,7 @@ def run(beats, events=(), width=None, dropped_blocks=()):
     discarding = True
     line_start = 0
     start_length = registers.block_length
+    start_config = registers.frame_config()
     position = 0
     next_event = 0
     total = len(beats)
@@ -559,6 +562,7 @@ def run(beats, events=(), width=None, dropped_blocks=()):
                 discarding = True
         if not discarding and position == line_start:
             start_length = registers.block_length
+            start_config = registers.frame_config()
 
         if position >= total:
             if next_event < len(events):
@@ -605,7 +609,7 @@ def run(beats, events=(), width=None, dropped_blocks=()):
             position = end + 1
             continue
 
-        core.accumulate(data[line_start:end + 1], start_length)
+        core.accumulate(data[line_start:end + 1], start_length, start_config)
         position = end + 1
         line_start = position
 

@@ -328,11 +328,15 @@ def build_config_change():
     stream.configure(0, AMBIGUITY_SCALE // 2, WEIGHT_SHIFT, COHERENCE_MIN)
     stream.preamble()
     stream.lines(1 + 7)
-    stream.line(events=[(1000, model.APB_WRITE, model.BLOCK_LENGTH, 2 * BLOCK_LENGTH)])
-    stream.lines(8 + 15)
     stream.line(events=[
+        (1000, model.APB_WRITE, model.BLOCK_LENGTH, 2 * BLOCK_LENGTH),
         (1000, model.APB_WRITE, model.AMBIGUITY_SCALE, AMBIGUITY_SCALE),
         (1000, model.APB_WRITE, model.WEIGHT, (WEIGHT_SHIFT + 1) | 160 << 8),
+    ])
+    stream.lines(8 + 15)
+    stream.line(events=[
+        (1000, model.APB_WRITE, model.AMBIGUITY_SCALE, AMBIGUITY_SCALE // 2),
+        (1000, model.APB_WRITE, model.WEIGHT, WEIGHT_SHIFT | COHERENCE_MIN << 8),
     ])
     stream.lines(16)
     return stream

@@ -61,6 +61,7 @@ module azimuth_accumulator
   logic [3:0]  block_log2;
   logic        block_complete;
   logic        block_end;
+  dce_config_t block_config;
   logic        release_now;
   logic        swap;
   logic        discard;
@@ -206,14 +207,17 @@ module azimuth_accumulator
     .gated_clk(count_clk)
   );
 
+  // every setting of a block is read when it starts and travels with it to its frame
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_count <= 11'd0;
       block_log2 <= RESET_BLOCK_LOG2;
+      block_config <= CONFIG_RESET;
       first_line <= 1'b1;
     end else if (restart_seen | block_end) begin
       pulse_count <= 11'd0;
       block_log2 <= core_config.block_log2;
+      block_config <= core_config;
       first_line <= 1'b1;
     end else begin
       pulse_count <= pulse_next;
@@ -252,7 +256,7 @@ module azimuth_accumulator
     if (!rst_n) begin
       frame_config <= CONFIG_RESET;
     end else begin
-      frame_config <= core_config;
+      frame_config <= block_config;
     end
   end
 
