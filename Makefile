@@ -60,7 +60,8 @@ final: platform
 
 # core outline from the synthesized area, redone at RTL freeze
 outline: synth
-	tclsh scripts/outline.tcl $(REPORTS)/synth_stat.txt $(PLATFORM_COPY)/lib > flow/outline.mk
+	tclsh scripts/outline.tcl $(REPORTS)/synth_stat.txt $(PLATFORM_COPY)/lib $(RESULTS)/1_2_yosys.v > flow/outline.mk.tmp
+	mv flow/outline.mk.tmp flow/outline.mk
 	cat flow/outline.mk
 
 # through global placement, held to the constraints in every mode and to the floorplan and scan targets

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     } else {
         set y [expr {[$box yMax] + $halo}]
     }
-    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] macro_clock_$wrapper]
+    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] macro_clock_buffer_$wrapper]
     set leaf_net [odb::dbNet_create $block macro_clock_$wrapper]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $trunk

@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# eight tracks apart in the south, six in the spine
+# eight tracks apart in the south, five in the spine
 set south_pitch [expr {8 * $track}]
-set north_pitch [expr {6 * $track}]
+set north_pitch [expr {5 * $track}]
 set south_start [expr {ceil(($core_lx + 10.0) / $track) * $track}]
 set north_width [expr {([llength $north_pins] - 1) * $north_pitch}]
 set north_start [expr {round(((($spine_lx + $spine_ux) - $north_width) / 2) / $track) * $track}]

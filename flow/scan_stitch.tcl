@@ -189,6 +189,18 @@ proc ::scan_output_net {inst block} {
     return $net
 }
 
+# a buffer beside each scan pin, so that no port meets a flop's pin directly
+proc ::scan_port_buffer {block master name from to bterm} {
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $to
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 10 * $dbu}]
+    $buffer setPlacementStatus PLACED
+}
+
+set port_buffer [$db findMaster sg13g2_buf_2]
 set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set old_outputs {}
@@ -196,11 +208,13 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $port_net
     }
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    ::scan_port_buffer $block $port_buffer "scan_in_buffer_$chain" $port_net $previous $scan_in
     puts $report "chain $chain length [llength $chains($chain)]"
     set position 0
     foreach inst $chains($chain) {
@@ -240,7 +254,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $scan_out disconnect
         lappend old_outputs $tied
     }
-    $scan_out connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $scan_out connect $out_net
+    ::scan_port_buffer $block $port_buffer "scan_out_buffer_$chain" $previous $out_net $scan_out
 }
 close $report
 

@@ -1,6 +1,7 @@
 # core outline from the synthesis report: cell area after scan replacement and without the synthesis
-# buffers (removed at the floorplan), plus the macros, at the planned utilization, 1.5:1, long side south
-lassign $argv stat_file lib_dir
+# buffers (removed at the floorplan), the tie cells that the floorplan gives each tied pin, plus the macros,
+# at the planned utilization, 1.5:1, long side south
+lassign $argv stat_file lib_dir netlist_file
 set utilization 0.52
 set aspect 1.5
 set site_width 0.48
@@ -52,6 +53,18 @@ while {[gets $report line] >= 0} {
     }
 }
 close $report
+# synthesis ties many pins to one tie cell, and the floorplan splits them one to a pin
+set netlist [open $netlist_file]
+set text [read $netlist]
+close $netlist
+set tied_pins 0
+foreach {match master net} [regexp -all -inline {(sg13g2_tie(?:hi|lo))\s+\S+\s*\(\s*\.L_(?:HI|LO)\((\S+?)\)} $text] {
+    set uses [regexp -all -- "\\(\\s*[string map {\\ \\\\ [ \\[ ] \\]} $net]\\s*\\)" $text]
+    set loads [expr {$uses - 1}]
+    incr tied_pins $loads
+    set cells [expr {$cells + ($loads - 1) * [dict get $areas $master]}]
+}
+
 if {$cells == 0.0 || $macros == 0.0} {
     puts stderr "no cells or no macros in $stat_file"
     exit 1
@@ -60,8 +73,8 @@ if {$cells == 0.0 || $macros == 0.0} {
 set core_area [expr {($cells + $scan + $macros) / $utilization}]
 set width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
 set height [expr {round($width / $aspect / $row_height) * $row_height}]
-puts [format "# %.3f mm2 of cells after scan replacement (%.3f mm2 of synthesis buffers left out) and %.3f mm2 of macros at %.0f%%" \
-    [expr {($cells + $scan) / 1e6}] [expr {$buffers / 1e6}] [expr {$macros / 1e6}] [expr {100 * $utilization}]]
+puts [format "# %.3f mm2 of cells after scan replacement, with %d tie cells (%.3f mm2 of synthesis buffers left out), and %.3f mm2 of macros at %.0f%%" \
+    [expr {($cells + $scan) / 1e6}] $tied_pins [expr {$buffers / 1e6}] [expr {$macros / 1e6}] [expr {100 * $utilization}]]
 puts [format "export DCE_CORE_WIDTH = %.2f" $width]
 puts [format "export DCE_CORE_HEIGHT = %.2f" $height]
 puts [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
