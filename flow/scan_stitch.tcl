@@ -157,7 +157,18 @@ foreach chain $strip_chains {
     set east [::scan_serpentine [lrange $strip $half end] 0 $dbu]
     set chains($chain) [concat $west $east]
 }
-set chains($apb_chain) [concat [::scan_serpentine $apb_flops 1 $dbu] $chains($apb_chain)]
+# the apb registers end on one that is no synchronizer's first stage, since the lockup latch follows them
+set apb_order [::scan_serpentine $apb_flops 1 $dbu]
+set index [expr {[llength $apb_order] - 1}]
+while {$index >= 0 && [string match *.stage1* [[lindex $apb_order $index] getName]]} {
+    incr index -1
+}
+if {$index < 0} {
+    utl::error FLW 937 "no apb register may lead into the lockup latch"
+}
+set keeper [lindex $apb_order $index]
+set apb_order [concat [lreplace $apb_order $index $index] [list $keeper]]
+set chains($apb_chain) [concat $apb_order $chains($apb_chain)]
 
 # no chain ends on a synchronizer's first stage (stage1 of sync_bits and reset_sync)
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -78,3 +78,39 @@ reason = "registers are word aligned and the byte offset within a word is ignore
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch where chain 7 passes from the apb_clk registers to the core_clk registers, transparent while apb_clk is low; its reset is tied inactive"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+reason = "each domain's synchronized reset is sampled as a level by a two-stage synchronizer in the other domain, so that no handshake starts while the peer is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_config_crossing.dst_loaded", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_status_crossing.dst_loaded"]
+reason = "four-phase handshake control of the configuration and status transfers, one level each way through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
+to = ["u_config_crossing.dst_data", "u_status_crossing.dst_data"]
+reason = "held data, loaded only while the handshake is idle and captured through a clock gate enabled by the synchronized request, so it is stable for two destination cycles before capture"
