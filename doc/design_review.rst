@@ -64,7 +64,7 @@ and passed.
      - A fixed row of 60 + 784.48 + 300 + 784.48 + 60 um needs a core of 2.637 mm2, more than the cells fill at
        52%, and 2,000 by 1,340 um is not 1.5:1.
      - The spine width is derived from the frozen outline (at least 200 um) with gaps of 40 to 60 um.
-     - floorplan script and ``scripts/check_floorplan.py`` (spine minimum, 1.5:1 outline)
+     - floorplan script and ``scripts/check_floorplan.tcl`` (spine minimum, 1.5:1 outline)
      - open
    * - DR-7
      - moderate
@@ -116,4 +116,55 @@ and passed.
        buses passing through.
      - The splitter spreads into channel X beside the spine, sized from the density map.
      - placement density map in the floorplan run record
+     - open
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave four more cases. Each was turned into a directed test
+and run on the design, and the specification now states the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 18 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - serious
+     - The first accumulated line of a block, in a bank that still holds an older frame, ends with TLAST at bin
+       999. If that line cleared the first-line flag, the next line would add to the old words of range blocks
+       31 to 63. A short last line could leave the swap waiting for a sub-look block that never comes.
+     - None needed. The flag is cleared only by range block 63's record of a complete line, and a TLAST error
+       restarts the block, so the next accumulated line rewrites all 64 blocks and a short line ends no block.
+       The specification now says so.
+     - bench run ``tlast_error``
+     - open
+   * - DR-15
+     - serious
+     - After an APB reset alone, the register file holds reset values while the core keeps its old
+       configuration, and a reset during a copy could clear the configuration bus while the core captures it.
+     - None needed. Every reset ends with a full transfer in both directions, the held data has no reset and
+       is loaded only while the handshake is idle, and a handshake waits while either side is in reset.
+     - bench run ``apb_reset``
+     - open
+   * - DR-16
+     - serious
+     - Settings written during block N for block N+1 were taken when block N ended, so a new ambiguity scale
+       resolved block N's centroid with the wrong number (1 for 2 at 2.4 PRF).
+     - Fixed. Every setting of a block is read when the block starts, kept with it, and handed to the phase
+       and fit units at the swap.
+     - bench run ``config_change`` (fails on the earlier RTL)
+     - open
+   * - DR-17
+     - moderate
+     - A read that starts in the first ``pclk`` cycle after ``presetn`` rises is set up while the slave is still
+       in reset, and could complete with the reset value of ``prdata`` or without its ``pslverr``.
+     - None needed. ``prdata`` and ``pslverr`` are captured in the first cycle with ``psel`` high and ``pready``
+       low, which may be an access phase, and ``pready`` follows that capture.
+     - bench run ``apb`` (reads of ``BLOCK_LENGTH`` and of an unmapped offset in that first cycle)
      - open

@@ -526,63 +526,53 @@ Figures of the run name the report or log they come from. Reports are in
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesized area by ``scripts/outline.tcl`` (``make outline``), which writes
+The outline is derived from the frozen netlist by ``scripts/outline.tcl`` (``make outline``), which writes
 ``flow/outline.mk``. It prices every cell in ``synth_stat.txt`` at its slow-corner Liberty area, leaves out the
-synthesis buffers (the floorplan removes them), adds the growth of every flip-flop into its scan twin, adds
-the macros, and divides by the 52% starting utilization. The width is ``sqrt(1.5 x area)`` rounded to the
-0.48 um site, and the height is the width over 1.5 rounded to the 3.78 um row, so the long side is south and
-the ratio is 1.5:1 within one row. The die adds 10.08 um (21 sites) at each side and 11.34 um (three rows) at
-the bottom and top.
+synthesis buffers (the floorplan removes them), adds the growth of every flip-flop into its scan twin, adds one
+tie cell for each pin that synthesis ties to a constant (the floorplan splits the shared tie cells), adds the
+macros, and divides by the 52% starting utilization. The width is ``sqrt(1.5 x area)`` rounded to the 0.48 um
+site, and the height is the width over 1.5 rounded to the 3.78 um row, so the long side is south and the ratio
+is 1.5:1 within one row. The die adds 10.08 um (21 sites) at each side and 11.34 um (three rows) at the bottom
+and top.
 
-.. list-table::
+.. list-table:: Outline of the frozen netlist (run ``run1``)
    :header-rows: 1
    :widths: 50 26 24
 
    * - Quantity
      - Figure
      - From
-   * - Standard cells without synthesis buffers (30,480 cells)
-     - 0.4737 mm2
-     - ``synth_stat.txt``
-   * - Synthesis buffers, left out (8,056 cells)
-     - 0.0670 mm2
-     - ``synth_stat.txt``
-   * - Scan replacement, 4,830 x (63.50 - 48.99) um2
-     - 0.0701 mm2
+   * - Logic cells, buffers and ties aside
+     - 30,559
+     - ``signoff`` size check
+   * - Flip-flops replaced by scan flip-flops
+     - 4,900
      - ``2_1_floorplan.log`` (FLW-0903)
-   * - Cells after scan replacement
-     - 0.5439 mm2
+   * - Cells after scan replacement, with 4,260 tie cells
+     - 0.580 mm2
+     - ``make outline``
+   * - Synthesis buffers, left out
+     - 0.068 mm2
      - ``make outline``
    * - Macros, 4 x 150,102 + 2 x 93,181 um2
-     - 0.7868 mm2
+     - 0.787 mm2
      - macro Liberty
    * - Core at 52%
-     - 2.5589 mm2
-     - ``make outline``
-   * - Core from the present synthesis
-     - 1959.36 by 1307.88 um
-     - ``make outline``
-   * - Core in ``flow/outline.mk`` (first estimate, 0.61 mm2 of cells)
-     - 2004.00 by 1334.34 um, 2.6740 mm2
+     - 1985.76 by 1323.00 um, 2.6272 mm2
      - ``2_1_floorplan.log`` (IFP-0101, IFP-0102)
-   * - Die in ``flow/outline.mk``
-     - 2024.16 by 1357.02 um
+   * - Die
+     - 2005.92 by 1345.68 um
      - ``2_1_floorplan.log`` (IFP-0100)
-   * - Utilization after scan replacement and tie cells
-     - 51.1% (1,367,493 um2)
+   * - Starting utilization, after scan replacement, tie cells and the power grid
+     - 52% (1,372,965 um2)
      - ``2_4_floorplan_pdn.log``
    * - Utilization after detailed placement
-     - 52.1%
+     - 53.5%
      - ``check_floorplan.log``
 
-The run uses the first estimate in ``flow/outline.mk``, which is redone by ``make outline`` at RTL freeze. Two
-effects of the present synthesis must be handled then:
-
-- The floorplan's tie repair adds 5,080 tie cells (0.0369 mm2, RSZ-0042 in ``2_1_floorplan.log``) that the
-  script does not count, so the new outline starts at 53.4% instead of 52%. That is within the 3 points that
-  ``scripts/check_floorplan.tcl`` allows.
-- The spine shrinks from 334.40 um to 289.76 um, which is narrower than the north pin field (see the pins
-  below).
+The floorplan inserts 5,080 tie cells (RSZ-0042), 820 more than the script counts, because synthesis buffers
+behind a tie cell are removed first and their loads are then tied one by one. They add 0.0045 mm2, or 0.2
+points of utilization. Timing repair at placement adds the rest of the growth to 53.5%.
 
 Macro rows
 ~~~~~~~~~~
@@ -602,31 +592,31 @@ between them.
      - Orientation
      - Pins face
    * - A
-     - 1154.34 to 1345.68
+     - 1143.00 to 1334.34
      - ``u_fb_bank0``
      - ``u_sl_bank0``
      - R0
      - south, into channel X
    * - Channel X
-     - 804.34 to 1154.34
+     - 793.00 to 1143.00
      - full-band capture, bank select, correlator, range accumulators
      - sub-look capture, bank select, correlator, range accumulators
      -
      -
    * - B
-     - 613.00 to 804.34
+     - 601.66 to 793.00
      - ``u_fb_bank1``
      - ``u_sl_bank1``
      - MX
      - north, into channel X
    * - C
-     - 474.22 to 593.00
+     - 462.88 to 581.66
      - ``u_acc_ping``
      - ``u_acc_pong``
      - R0
      - south, into the south band
    * - South band
-     - 11.34 to 474.22
+     - 11.34 to 462.88
      - standard cells
      - standard cells
      -
@@ -635,34 +625,33 @@ between them.
 The south band holds the azimuth accumulator, the phase and fit units, and the sample input and estimate
 output near their pins at the south-west corner.
 
-Row A lies against the north edge of the core (1345.68 - 191.34 = 1154.34). Channel X is 350 um
-(``DCE_CHANNEL_X``), so row B starts at 1154.34 - 350 - 191.34 = 613.00. Row C stands one 20 um halo below B
-(613.00 - 20 - 118.78 = 474.22), back to back with it, and the south band takes the remaining 462.88 um. No macro
+Row A lies against the north edge of the core (1334.34 - 191.34 = 1143.00). Channel X is 350 um
+(``DCE_CHANNEL_X``), so row B starts at 1143.00 - 350 - 191.34 = 601.66. Row C stands one 20 um halo below B
+(601.66 - 20 - 118.78 = 462.88), back to back with it, and the south band takes the remaining 451.54 um. No macro
 lies against the south edge, so the pin field and the stream buses keep Metal2 to Metal5 there. Channel X is a
-set value and has not yet been sized from a placement density map (DR-13).
+set value, checked against the placement density map in the run record (DR-13).
 
 Columns and spine
 ~~~~~~~~~~~~~~~~~
 
 The column gap is set to 50 um (``DCE_COLUMN_GAP``) and snapped to the site grid, which gives 50.40 um on the
 west and 50.24 um on the east (FLW-0913), inside the 40 to 60 um of the plan. The west column spans x = 60.48
-to 844.96 um and the east column x = 1179.36 to 1963.84 um. The spine is what the outline leaves between them:
+to 844.96 um and the east column x = 1161.12 to 1945.60 um. The spine is what the outline leaves between them:
 
-   2004.00 - 2 x 784.48 - 50.40 - 50.24 = 334.40 um
+   1985.76 - 2 x 784.48 - 50.40 - 50.24 = 316.16 um
 
 ``flow/macros.tcl`` stops below 200 um and ``scripts/check_floorplan.tcl`` fails there. The north pin field
-sets a higher floor (293.76 um at its present pitch, below), which the outline from the present synthesis
-(289.76 um) misses.
+needs 244.80 um (below), which leaves 71.36 um of the spine free.
 
 Halos and blockages
 ~~~~~~~~~~~~~~~~~~~
 
-Rows end 20 um (``DCE_HALO``) from every macro, so no cell sits against a macro's pins. The cut turns 353 rows
-into 663 (``2_3_floorplan_tapcell.log``, ODB-0303). Soft blockages keep cells out of both column gaps
-(x = 10.08 to 60.48 um and 1963.84 to 2014.08 um) beside the macros and 20 um past them:
+Rows end 20 um (``DCE_HALO``) from every macro, so no cell sits against a macro's pins. The cut turns 350 rows
+into 660 (``2_3_floorplan_tapcell.log``, ODB-0303). Soft blockages keep cells out of both column gaps beside the
+macros and 20 um past them:
 
-- beside row A, from y = 1134.34 um to the north edge,
-- beside rows B and C, from y = 454.22 to 824.34 um.
+- beside row A, from 20 um below it to the north edge,
+- beside rows B and C, from 20 um below row C to 20 um above row B.
 
 The gaps carry the sample bus up to channel X and the macros' side wiring. Beside channel X and the south band
 they stay open. The macro power grid keeps a further 2 um halo.
@@ -672,7 +661,7 @@ Pins
 
 Every signal pin is on Metal2, 0.2 um wide and 1.0 um deep, placed by ``flow/pins.tcl`` in a fixed order from
 west to east. The streams are on the south edge, eight tracks (3.84 um) apart from the west corner. The rest
-are on the north edge, six tracks (2.88 um) apart and centred on the spine. The positions below are the pin
+are on the north edge, five tracks (2.40 um) apart and centred on the spine. The positions below are the pin
 centres in ``3_2_place_iop.tcl``.
 
 .. list-table:: South edge (y = 0)
@@ -690,35 +679,34 @@ centres in ``3_2_place_iop.tcl``.
    * - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
      - 400.32, 404.16, 408.00
 
-.. list-table:: North edge (y = 1357.02)
+.. list-table:: North edge (y = 1345.68)
    :header-rows: 1
    :widths: 60 40
 
    * - Ports
      - x (um)
    * - ``paddr[0]`` to ``paddr[11]``
-     - 865.44 to 897.12
+     - 880.80 to 907.20
    * - ``psel``, ``penable``, ``pwrite``
-     - 900.00, 902.88, 905.76
+     - 909.60, 912.00, 914.40
    * - ``pwdata[0]`` to ``pwdata[31]``
-     - 908.64 to 997.92
+     - 916.80 to 991.20
    * - ``pclk``, ``presetn``, ``clk``, ``rst_n``
-     - 1000.80, 1003.68, 1006.56, 1009.44
+     - 993.60, 996.00, 998.40, 1000.80
    * - ``prdata[0]`` to ``prdata[31]``
-     - 1012.32 to 1101.60
+     - 1003.20 to 1077.60
    * - ``pready``, ``pslverr``
-     - 1104.48, 1107.36
+     - 1080.00, 1082.40
    * - ``test_mode``, ``scan_en``
-     - 1110.24, 1113.12
+     - 1084.80, 1087.20
    * - ``scan_in[0]`` to ``scan_in[7]``
-     - 1116.00 to 1136.16
+     - 1089.60 to 1106.40
    * - ``scan_out[0]`` to ``scan_out[7]``
-     - 1139.04 to 1159.20
+     - 1108.80 to 1125.60
 
 The 102 south pins take 101 x 3.84 = 387.84 um, under the west column gap and the west part of the south band.
-The 103 north pins take 102 x 2.88 = 293.76 um and leave 20.48 um and 20.16 um of the 334.40 um spine. A spine
-narrower than the field stops ``flow/pins.tcl`` (FLW-0921), so at six tracks the spine must be at least 293.76 um.
-At five tracks the field would take 244.80 um.
+The 103 north pins take 102 x 2.40 = 244.80 um and leave 35.84 um and 35.52 um of the 316.16 um spine. A spine
+narrower than the field stops ``flow/pins.tcl`` (FLW-0921).
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -114,3 +114,10 @@ scheme = "qualified"
 from = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
 to = ["u_config_crossing.dst_data", "u_status_crossing.dst_data"]
 reason = "held data, loaded only while the handshake is idle and captured through a clock gate enabled by the synchronized request, so it is stable for two destination cycles before capture"
+
+# the project's own checks, each shown failing on a planted fault
+[[fault]]
+name = "latency_extra_stages"
+patch = "tests/faults/latency_extra_stages.patch"
+command = "python3 scripts/latency.py"
+says = "LATENCY FAIL"
