@@ -310,15 +310,27 @@ def build_two_blocks():
     return stream
 
 
+# short lines of the tlast_error scene: range blocks 0 to 62, and 0 to 30, complete
+LAST_LINE_CUT = 2040
+FIRST_LINE_CUT = 1000
+
+
 def build_tlast_error():
     stream = Stream(Echo(quadratic_field(101), 205))
     stream.configure(0, AMBIGUITY_SCALE, WEIGHT_SHIFT, COHERENCE_MIN)
     stream.preamble()
-    stream.lines(1 + 5)
-    stream.line(count=1001)
-    stream.lines(1 + 3)
+    stream.lines(1 + BLOCK_LENGTH)
+
+    # missing TLAST in block 1, then its last line cut short before range block 63
+    stream.lines(5)
     stream.line(tlast=False)
     stream.line(count=300)
+    stream.lines(1 + BLOCK_LENGTH - 1)
+    stream.line(count=LAST_LINE_CUT)
+    stream.lines(1 + BLOCK_LENGTH)
+
+    # block 2 opens in the bank of frame 0 with a line that ends in range block 31
+    stream.line(count=FIRST_LINE_CUT)
     stream.lines(1 + BLOCK_LENGTH)
     return stream
 
@@ -361,13 +373,22 @@ def build_core_reset():
     return stream
 
 
+# pclk cycles from a configuration write to the APB reset that follows it
+RESET_AFTER_WRITE = 2
+
+
 def build_apb_reset():
     stream = Stream(Echo(quadratic_field(101), 208))
     stream.configure(0, AMBIGUITY_SCALE, WEIGHT_SHIFT, COHERENCE_MIN)
     stream.preamble()
-    stream.lines(1 + 8)
+    stream.lines(1 + 4)
+    stream.line(count=600)
+    stream.lines(1 + 2)
+
+    # the reset falls while the write's configuration transfer is under way
     start = stream.index
-    stream.event(start + 700, model.APB_RESET)
+    stream.event(start + 700, model.APB_WRITE, model.BLOCK_LENGTH, 2 * BLOCK_LENGTH)
+    stream.event(start + 700, model.APB_RESET, 0, RESET_AFTER_WRITE)
     stream.configure(start + 1300, AMBIGUITY_SCALE, WEIGHT_SHIFT, COHERENCE_MIN)
     stream.line()
     stream.lines(1 + BLOCK_LENGTH)

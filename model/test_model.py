@@ -234,8 +234,36 @@ def test_dr10_determinant_threshold():
 def test_tlast_error_restarts_block():
     stream, result = built("tlast_error")
     assert result.status & model.STATUS_TLAST_ERROR
-    clean = clean_run(stream, range(13, 30), configuration(scenes.AMBIGUITY_SCALE, BASE_WEIGHT))
-    assert [f.beats for f in result.frames] == [f.beats for f in clean.frames]
+    events = configuration(scenes.AMBIGUITY_SCALE, BASE_WEIGHT)
+    clean = [clean_run(stream, range(first, first + 17), events).frames[0].beats for first in (0, 41, 59)]
+    assert [f.beats for f in result.frames] == clean
+    cuts = [count for _, _, first, count in stream.segments if first == 0 and count < model.LINE_BINS]
+    assert cuts == [300, scenes.LAST_LINE_CUT, scenes.FIRST_LINE_CUT]
+
+
+def accumulated_sums(stream, pulses):
+    """Azimuth sums of the given pulses, the first of them a first line."""
+    beats = stream.beats()
+    lines = {pulse: start for pulse, start, first, count in stream.segments
+             if first == 0 and count == model.LINE_BINS}
+    samples = [model.line_samples(np.array([beats[lines[pulse] + k][1] for k in range(model.LINE_BINS)]))
+               for pulse in pulses]
+    return sum(model.round_sum(model.line_sums(cur, prev)) for prev, cur in zip(samples, samples[1:]))
+
+
+def test_tlast_error_scene_shows_stale_sums():
+    stream, result = built("tlast_error")
+    frames = result.frames
+
+    # the lines of block 1 before its cut last line
+    stale = model.process_frame(frames[1].sums + accumulated_sums(stream, range(24, 40)), frames[1].config)
+    assert sum(a != b for a, b in zip(stale.beats, frames[1].beats)) > 32
+
+    # frame 0 left in range blocks 31 to 63 of the bank that block 2 reuses
+    sums = frames[2].sums.copy()
+    sums[31:] += frames[0].sums[31:]
+    stale = model.process_frame(sums, frames[2].config)
+    assert sum(a != b for a, b in zip(stale.beats[31:64], frames[2].beats[31:64])) > 16
 
 
 def test_config_change_timing():
@@ -266,6 +294,11 @@ def test_apb_reset_restarts_with_new_configuration():
     clean = clean_run(stream, range(10, 27), configuration(scenes.AMBIGUITY_SCALE, BASE_WEIGHT))
     assert [f.beats for f in result.frames] == [f.beats for f in clean.frames]
     assert result.status & 0x3 == 0 and result.status >> 16 == 1
+    cuts = [segment for segment in stream.segments if segment[3] < model.LINE_BINS]
+    assert len(cuts) == 2 and cuts[1][0] < 9
+    events = sorted(stream.events, key=lambda e: e[0])
+    reset = next(k for k, e in enumerate(events) if e[1] == model.APB_RESET)
+    assert events[reset - 1][:2] == (events[reset][0], model.APB_WRITE)
 
 
 def test_overrun_drops_frame():
