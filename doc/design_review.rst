@@ -150,7 +150,8 @@ and run on the design, and the specification now states the outcome.
        configuration, and a reset during a copy could clear the configuration bus while the core captures it.
      - None needed. Every reset ends with a full transfer in both directions, the held data has no reset and
        is loaded only while the handshake is idle, and a handshake waits while either side is in reset.
-     - bench run ``apb_reset``
+     - bench runs ``apb_reset`` and ``overrun`` (five APB resets 0 to 4 ``pclk`` cycles after a configuration
+       write, with OVERRUN and TLAST_ERROR set)
      - open
    * - DR-16
      - serious

@@ -343,12 +343,13 @@ def build_config_change():
     stream.line(events=[
         (1000, model.APB_WRITE, model.BLOCK_LENGTH, 2 * BLOCK_LENGTH),
         (1000, model.APB_WRITE, model.AMBIGUITY_SCALE, AMBIGUITY_SCALE),
-        (1000, model.APB_WRITE, model.WEIGHT, (WEIGHT_SHIFT + 1) | 160 << 8),
+        (1000, model.APB_WRITE, model.WEIGHT, 17 | 250 << 8),
     ])
     stream.lines(8 + 15)
     stream.line(events=[
         (1000, model.APB_WRITE, model.AMBIGUITY_SCALE, AMBIGUITY_SCALE // 2),
         (1000, model.APB_WRITE, model.WEIGHT, WEIGHT_SHIFT | COHERENCE_MIN << 8),
+        (1000, model.APB_WRITE, model.DET_THRESHOLD, 0xFFFFFFFF),
     ])
     stream.lines(16)
     return stream

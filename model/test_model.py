@@ -271,13 +271,22 @@ def test_config_change_timing():
     assert len(result.frames) == 2
     first = clean_run(stream, range(0, 17),
                       configuration(scenes.AMBIGUITY_SCALE // 2, BASE_WEIGHT))
+    second_weight = 17 | 250 << 8
     second = clean_run(stream, range(16, 49),
-                       configuration(scenes.AMBIGUITY_SCALE, (scenes.WEIGHT_SHIFT + 1) | 160 << 8,
-                                     block_length=32))
+                       configuration(scenes.AMBIGUITY_SCALE, second_weight, block_length=32))
     assert result.frames[0].beats == first.frames[0].beats
     assert result.frames[1].beats == second.frames[0].beats
+
+    # each setting, read live instead of at the block start, changes a frame
     assert result.frames[0].beats != clean_run(stream, range(0, 17), configuration(
         scenes.AMBIGUITY_SCALE, BASE_WEIGHT)).frames[0].beats
+    assert result.frames[0].beats != clean_run(stream, range(0, 17), configuration(
+        scenes.AMBIGUITY_SCALE // 2, scenes.WEIGHT_SHIFT | 250 << 8)).frames[0].beats
+    assert result.frames[0].beats != clean_run(stream, range(0, 17), configuration(
+        scenes.AMBIGUITY_SCALE // 2, 17 | scenes.COHERENCE_MIN << 8)).frames[0].beats
+    assert result.frames[1].beats != clean_run(stream, range(16, 49), configuration(
+        scenes.AMBIGUITY_SCALE, second_weight, block_length=32,
+        det_threshold=0xFFFFFFFF)).frames[0].beats
 
 
 def test_core_reset_keeps_registers():
