@@ -15,6 +15,9 @@ the frame format and reset behaviour are specified in :doc:`interface`. This doc
 exactly, so that the reference model (``model/dce_model.py``) and the RTL produce the same bits, and then the
 pipeline, memories, clocking and floorplan.
 
+The RTL is frozen at commit 1407f1c. The outline below is derived from that netlist, and a later change to the
+RTL needs a reason from a report, a review or a failing test.
+
 Arithmetic
 ----------
 
@@ -36,6 +39,28 @@ design) with ``s = 16 - W``::
    r(v) = clamp((v + 2^(s-1)) >> s, -(2^(W-1) - 1), 2^(W-1) - 1)
 
 The range is symmetric, so every product below fits its width without a special case.
+
+``OPERAND_WIDTH`` moves the size of the design more than any other choice, and the throughput not at all. The
+width of 12 gives the count nearest the planned 31,000 cells. The counts below are the flow's synthesis of the
+frozen RTL (``synth_stat.txt``), buffers and tie cells aside, with ``OPERAND_WIDTH`` changed in a scratch copy of
+``rtl/dce_pkg.sv`` for the two neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``OPERAND_WIDTH``
+     - Logic cells
+     - Synthesis buffers
+   * - 11
+     - 28,036
+     - 7,251
+   * - 12
+     - 30,564
+     - 8,048
+   * - 13
+     - 31,909
+     - 8,415
 
 Full-band products
 ~~~~~~~~~~~~~~~~~~
