@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow
+.PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow \
+	views
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
 # Liberty states the output max_capacitance in pF (the older copy gives farads, which stops the resizer), so
@@ -84,6 +85,46 @@ check-placed:
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|spine|utilization|check_floorplan)' $(REPORTS)/check_floorplan.log; exit $$status
+
+# hand-off views of a variant's final database. The ECO stage gives them wherever the flow has one, and a
+# missing ECO database is then an error rather than a reason to hand off the base.
+ECO_STAGE := $(wildcard flow/eco.tcl)
+VIEWS_VARIANT ?= $(if $(ECO_STAGE),eco,base)
+VIEWS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dce/$(VIEWS_VARIANT)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS ?= $(BUILD)/views
+VIEWS_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEWS_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(VIEWS_MACROS),$(PLATFORM_COPY)/lib/$(macro)_slow_1p08V_125C.lib)
+VIEWS_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(VIEWS_MACROS),$(PLATFORM_COPY)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# The platform's extraction rules are the kit's nominal set. Sign-off times the slow corner with maximum and
+# the fast corner with minimum capacitance, 12% either side of nominal, and the views are extracted alike.
+VIEWS_RULES = $(PLATFORM_COPY)/rcx_patterns.rules
+VIEWS_CAP_SCALE_slow = 1.12
+VIEWS_CAP_SCALE_fast = 0.88
+
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(CURDIR)/flow/dce.sdc
+views_session = $(VIEWS_ENV) $(3) $(OPENROAD_RUN) flow/$(1).tcl > $(VIEWS)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }
+views_corner = $(call views_session,views_corner,$(1),VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEWS_LIBS_$(1))" \
+	VIEWS_RULES=$(VIEWS_RULES) VIEWS_CAP_SCALE=$(VIEWS_CAP_SCALE_$(1)))
+views_mode = $(call views_session,views_mode,$(1),VIEWS_MODE=$(1) VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow)" \
+	VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast)")
+
+views: platform
+	@test -f $(VIEWS_ODB) || { echo "views: $(VIEWS_ODB) does not exist"; exit 1; }
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/dce.gds
+	$(call views_session,views_abstract,abstract,VIEWS_LIBS="$(VIEWS_LIBS_slow)")
+	$(call views_corner,slow)
+	$(call views_corner,fast)
+	$(call views_mode,func)
+	$(call views_mode,scan_shift)
+	echo $(VIEWS_ODB) > $(VIEWS)/source.txt
+	ls -l $(VIEWS)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
