@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 BUILD := $(CURDIR)/build
 PLATFORM_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -20,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	NUM_CORES=$(THREADS)
 
 .PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow \
-	views
+	views check-withdrawn
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
 # Liberty states the output max_capacitance in pF (the older copy gives farads, which stops the resizer), so
@@ -125,6 +126,11 @@ views: platform
 	$(call views_mode,scan_shift)
 	echo $(VIEWS_ODB) > $(VIEWS)/source.txt
 	ls -l $(VIEWS)
+
+# no view of the withdrawn macro in what is handed off
+check-withdrawn:
+	$(PYTHON_EXE) scripts/check_withdrawn.py --netlist $(VIEWS)/dce.v --netlist $(VIEWS)/dce_pwr.v \
+		--lef $(VIEWS)/dce.lef --gds $(VIEWS)/dce.gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
