@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	NUM_CORES=$(THREADS)
 
 .PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow \
-	views check-withdrawn
+	views check-withdrawn clock-report
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
 # Liberty states the output max_capacitance in pF (the older copy gives farads, which stops the resizer), so
@@ -131,6 +131,32 @@ views: platform
 check-withdrawn:
 	$(PYTHON_EXE) scripts/check_withdrawn.py --netlist $(VIEWS)/dce.v --netlist $(VIEWS)/dce_pwr.v \
 		--lef $(VIEWS)/dce.lef --gds $(VIEWS)/dce.gds
+
+# clock tree at both corners, on the parasitics of the views
+CLOCK_REPORT := $(BUILD)/clock-report
+CLOCK_SDC ?= $(CURDIR)/flow/dce.sdc
+CLOCK_FIGURES := $(foreach corner,slow fast,$(foreach clock,core_clk apb_clk,$(clock)_insertion_mean_$(corner)_ns \
+	$(clock)_skew_$(corner)_ns) macro_clock_ahead_min_$(corner)_ns macro_input_hold_slack_$(corner)_ns) \
+	core_clk_gated_share apb_clk_gated_share
+clock_session = CLOCK_CORNER=$(1) CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$(VIEWS)/dce_$(1).spef CLOCK_LIBS="$(VIEWS_LIBS_$(1))" \
+	CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT)/$(1).log 2>&1 \
+	|| { tail -20 $(CLOCK_REPORT)/$(1).log; exit 1; }
+
+clock-report: platform
+	@grep -qx $(VIEWS_ODB) $(VIEWS)/source.txt 2>/dev/null || { echo "clock-report: the views are not of $(VIEWS_ODB)"; exit 1; }
+	rm -rf $(CLOCK_REPORT)
+	mkdir -p $(CLOCK_REPORT)
+	for corner in slow fast; do \
+		test $(VIEWS)/dce_$$corner.spef -nt $(VIEWS_ODB) || { echo "clock-report: no $$corner parasitics newer than $(VIEWS_ODB)"; exit 1; }; \
+	done
+	$(call clock_session,slow)
+	$(call clock_session,fast)
+	grep -h '^FIGURE' $(CLOCK_REPORT)/slow.log $(CLOCK_REPORT)/fast.log | sort -u > $(CLOCK_REPORT)/figures.txt
+	grep -h 'ahead of the flops' $(CLOCK_REPORT)/slow.log $(CLOCK_REPORT)/fast.log
+	cat $(CLOCK_REPORT)/figures.txt
+	@missing=0; for name in $(CLOCK_FIGURES); do \
+		grep -q "^FIGURE $$name " $(CLOCK_REPORT)/figures.txt || { echo "FAIL: clock report has no $$name"; missing=1; }; \
+	done; [ $$missing -eq 0 ] && echo "CLOCK REPORT PASS" || { echo "CLOCK REPORT FAIL"; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
