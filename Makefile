@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	NUM_CORES=$(THREADS)
 
 .PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow \
-	views check-withdrawn clock-report
+	views check-withdrawn clock-report signoff
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
 # Liberty states the output max_capacitance in pF (the older copy gives farads, which stops the resizer), so
@@ -157,6 +157,48 @@ clock-report: platform
 	@missing=0; for name in $(CLOCK_FIGURES); do \
 		grep -q "^FIGURE $$name " $(CLOCK_REPORT)/figures.txt || { echo "FAIL: clock report has no $$name"; missing=1; }; \
 	done; [ $$missing -eq 0 ] && echo "CLOCK REPORT PASS" || { echo "CLOCK REPORT FAIL"; exit 1; }
+
+# the level from a clean checkout to GDS, its views, sign-off and the project's own checks. Every step runs
+# whatever the earlier ones gave, and the run fails unless each of them passed.
+SIGNOFF_STEPS ?= $(BUILD)/signoff-steps
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+signoff_step = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
+	printf '%-16s %s\n' $(1) "$$([ $$status -eq 0 ] && echo pass || echo "FAIL ($(SIGNOFF_STEPS)/$(1).log)")" \
+	| tee -a $(SIGNOFF_STEPS)/summary.txt
+
+# an ECO's own configuration, beside the base's, once it exists
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml signoff/dce.toml,$(wildcard signoff/*.toml))
+define signoff_config
+	@$(call signoff_step,$(basename $(notdir $(1))),signoff run $(1) --out $(BUILD)/signoff-$(basename $(notdir $(1))) \
+		$(SIGNOFF_ARGS); tail -1 $(SIGNOFF_STEPS)/$(basename $(notdir $(1))).log | grep -q '^SIGNOFF PASS')
+
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	@$(call signoff_step,final,$(MAKE) --no-print-directory final)
+	$(if $(ECO_STAGE),@$(call signoff_step,eco,$(MAKE) --no-print-directory eco))
+	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@$(call signoff_step,signoff,signoff run signoff/dce.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+		tail -1 $(SIGNOFF_STEPS)/signoff.log | grep -q '^SIGNOFF PASS')
+	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config)))
+	@$(call signoff_step,fourstate-synth,$(MAKE) --no-print-directory fourstate NETLIST=$(SYNTH_NETLIST))
+	@$(call signoff_step,fourstate-final,$(MAKE) --no-print-directory fourstate NETLIST=$(VIEWS)/dce.v)
+	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim NETLIST=$(VIEWS)/dce.v)
+	@$(call signoff_step,latency-rtl,python3 scripts/latency.py)
+	@$(call signoff_step,latency-synth,python3 scripts/latency.py --netlist $(SYNTH_NETLIST))
+	@$(call signoff_step,latency-final,python3 scripts/latency.py --netlist $(VIEWS)/dce.v)
+	@$(call signoff_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	@$(call signoff_step,check-placed,$(MAKE) --no-print-directory check-placed)
+	@$(call signoff_step,check-withdrawn,$(MAKE) --no-print-directory check-withdrawn)
+	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
+	@echo
+	@echo "views from $(VIEWS_ODB)"
+	@echo "signoff/dce.toml: $$(tail -1 $(SIGNOFF_STEPS)/signoff.log)"
+	@cat $(SIGNOFF_STEPS)/summary.txt
+	@! grep -q FAIL $(SIGNOFF_STEPS)/summary.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -13,41 +13,50 @@ marked so.
 Hand-off views
 --------------
 
-Every view is made from the run-time copy of the platform that ``make platform`` writes without the withdrawn
-1024x64 macro. Files are under ``build/flow/results/ihp-sg13g2/dce/base/``.
+``make views`` writes the views into ``build/views/`` from the final database of one variant of the flow
+(``VIEWS_VARIANT``). That is ``eco`` wherever the flow has an ECO stage, and ``base`` otherwise, and a missing
+database stops the target rather than falling back. Every view rests on the run-time copy of the platform that
+``make platform`` writes without the withdrawn 1024x64 macro, and ``make check-withdrawn`` confirms that none of
+the netlists, the abstract or the GDS names or places it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 22 30 48
 
    * - View
      - File
-     - Built by
+     - Contents
    * - Layout
-     - ``6_final.gds``, with the macros' own layout
-     - ``make final``
-   * - Routed database and DEF
-     - ``6_final.odb``, ``6_final.def``
-     - ``make final``
-   * - Netlist
-     - ``6_final.v``, without physical-only cells
-     - ``make final``
-   * - Parasitics
-     - ``6_final.spef``, extracted with the kit's rules
-     - ``make final``
+     - ``dce.gds``
+     - copy of the flow's ``6_final.gds``, with the macros' own layout
    * - Abstract
-     - LEF of the block
-     - planned, no target yet
+     - ``dce.lef``
+     - pins, and obstructions on every layer from Metal1 to TopMetal1. TopMetal2 is free.
+   * - Netlist
+     - ``dce.v``, ``dce_pwr.v``
+     - without fill and decap cells, the second with supply connections
+   * - Parasitics
+     - ``dce_slow.spef``, ``dce_fast.spef``
+     - extracted with the platform's OpenRCX rules
    * - Timing models
-     - Liberty, one model for each corner, each written in a session of its own
-     - planned, no target yet
+     - ``dce_slow.lib``, ``dce_fast.lib``
+     - written by ``write_timing_model``, each in a session that loads only its own corner
    * - Constraints
-     - one SDC for each of ``func`` and ``scan_shift``
-     - planned, no target yet
+     - ``dce_func.sdc``, ``dce_scan_shift.sdc``
+     - ``flow/dce.sdc`` of each mode as the final layout resolves it, written by ``write_sdc``
 
-Until the SDC of each mode is written, the chip can read ``flow/dce.sdc`` with the Tcl variable ``SIGNOFF_MODE``
-set to ``func`` or ``scan_shift``. That file sources the sign-off's ``sdc.tcl`` for its reference to the mean clock
-arrival, so the chip's timing session needs that file too.
+The platform's extraction rules are the kit's nominal set. The slow parasitics carry 12% more capacitance and the
+fast ones 12% less, which is how sign-off times the two corners, so the views and sign-off see the same block.
+
+The timing models are written in the flow's mode, which sets no case analysis, so they keep the arcs of the scan
+and test ports. The inputs are left undriven while they are written, since a driving cell would be counted into
+every arc (0.17 ns more on ``clk`` to ``m_axis_tvalid`` at the slow corner). The chip applies its own drivers.
+The SDC of each mode refers its port delays to registers inside the block (``-reference_pin``), so it serves
+timing of the block's netlist with its parasitics, not of the models. It needs no other file.
+
+In the base run of ``run1``, the netlist holds 43,478 instances including 74 antenna diodes, and each model
+has 207 pins and 301 arcs. The clock-to-output delay of ``m_axis_tvalid`` at the smallest load is 3.49 ns slow
+and 1.55 ns fast.
 
 The corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C for the standard cells, -55 C in the macros' fast
 views). The macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (four) and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (two),
@@ -128,10 +137,10 @@ Port         In use                Notes
 While shifting, both ``clk`` and ``pclk`` must carry the shift clock, at most 25 MHz. Either reset may be
 asserted alone. The block's behaviour in that case is given in :doc:`interface` (Resets).
 
-The mean arrival of ``clk`` at the block's registers is 2.624 ns at the slow corner and 1.240 ns at the fast
-corner after the clock tree (``4_1_cts.log``, estimate with placement parasitics). The chip's tree should reach
-the block's ``clk`` pin that much ahead of the clock at its neighbours' registers. The figure for ``pclk`` is
-not reported yet.
+The mean arrival of ``clk`` at the block's flops is 2.760 ns at the slow corner and 1.206 ns at the fast
+corner, and that of ``pclk`` 0.944 ns and 0.407 ns (``make clock-report`` on the base run of ``run1``, with
+extracted parasitics). The chip's tree should reach each clock pin that much ahead of the clock at its
+neighbours' registers.
 
 Port budgets
 ------------
