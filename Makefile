@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: platform synth outline floorplan place cts route final ci-flow check-placed check-floorplan clean-flow \
+.PHONY: platform synth outline floorplan place cts route final ci ci-flow check-placed check-floorplan latency clean-flow \
 	views check-withdrawn clock-report signoff
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
@@ -60,6 +60,12 @@ route: platform
 final: platform
 	$(ORFS) finish
 
+# ECO on the routed base database, which make does not rebuild here, written as the variant eco
+.PHONY: eco
+eco: platform $(RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco DCE_ECO_START=$(RESULTS)/6_final.odb do-eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # core outline from the synthesized area, redone at RTL freeze
 outline: synth
 	tclsh scripts/outline.tcl $(REPORTS)/synth_stat.txt $(PLATFORM_COPY)/lib $(RESULTS)/1_2_yosys.v > flow/outline.mk.tmp
@@ -70,6 +76,20 @@ outline: synth
 ci-flow: platform
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory check-placed check-floorplan STAGE=3_3_place_gp
+
+# the test command of every landing
+ci:
+	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	python3 -m pytest -q model
+	$(MAKE) --no-print-directory latency
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/dce.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff-early
+
+# sample to lag-one product, on the RTL and on each netlist given
+LATENCY_NETLISTS ?=
+latency:
+	python3 scripts/latency.py
+	for netlist in $(LATENCY_NETLISTS); do python3 scripts/latency.py --netlist $$netlist || exit 1; done
 
 STAGE ?= 3_5_place_dp
 CHECK_ENV = CHECK_ODB=$(RESULTS)/$(STAGE).odb CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=flow/config.mk \

@@ -2,3 +2,25 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(DCE_FLOW)/config.mk $(DCE_FLOW)/outline.mk $
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(DCE_FLOW)/pins.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(DCE_FLOW)/scan_stitch.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(DCE_FLOW)/pre_cts.tcl $(DCE_FLOW)/macro_clock.tcl $(DCE_FLOW)/clock_report.tcl $(DCE_FLOW)/post_cts.tcl $(DCE_FLOW)/dce.sdc
+
+# ECO on the routed base database, written as the fill stage of its own variant. Its settings stay out of
+# config.mk, on which every stage of the base variant depends.
+DCE_ECO_START ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
+export DCE_ECO_SLEW_MARGIN ?= 20
+export DCE_ECO_CAP_MARGIN ?= 20
+export DCE_ECO_SETUP_MARGIN ?= 0.15
+export DCE_ECO_HOLD_MARGIN ?= 0.05
+export DCE_ECO_BUFFER ?= sg13g2_buf_8
+
+# sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner with
+# 12% less, at nominal resistance
+export DCE_CAP_SCALE = slow 1.12 fast 0.88
+
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	(DCE_EXTRACT_ODB=$(DCE_ECO_START) DCE_EXTRACT_SPEF=$(RESULTS_DIR)/6_0_eco \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/extract.tcl) 2>&1 | tee $(LOG_DIR)/6_0_extract.log
+	(DCE_ECO_START=$(DCE_ECO_START) DCE_ECO_SPEF=$(RESULTS_DIR)/6_0_eco \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/eco.tcl) 2>&1 | tee $(LOG_DIR)/6_0_eco.log
+	cp $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/6_final.sdc

@@ -1,0 +1,150 @@
+# libraries at both corners, routed base database
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $::env(DCE_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(DCE_FLOW)/global_route.tcl
+remove_fillers
+
+# parasitics of the routed wires come before the constraints, whose port budgets are measured on the tree.
+# Nets that the repair changes are estimated from their placement: without the estimate underneath, they
+# would carry no wire at all and the repair would trust paths that are slower once routed.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(DCE_ECO_SPEF)_$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(DCE_SDC)
+
+proc ::eco_report {title} {
+    foreach corner $::env(CORNERS) {
+        foreach side {max min} {
+            utl::info FLW 950 [format "%s, %s %s: worst slack %.3f ns, total negative slack %.3f ns" $title \
+                $corner [dict get {max setup min hold} $side] [sta::worst_slack -corner $corner -$side] \
+                [sta::total_negative_slack -corner $corner -$side]]
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::eco_report "routed base"
+
+# placement and connections before the repair
+proc ::cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc ::net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [::cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [::net_pins $net]
+    }
+}
+
+# repair
+global_route -start_incremental
+
+# Every net over a slew or capacitance limit once routed gets a strong buffer beside its driver. These are
+# long wires that detour round the macro columns, which the repair's Steiner estimate cannot see.
+set violators $::env(REPORTS_DIR)/6_0_eco_violators.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+set overloaded {}
+set stream [open $violators]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+        set net [get_nets -of_objects [sta::find_pin $name]]
+        dict set overloaded [get_full_name $net] $net
+    }
+}
+close $stream
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {name net} $overloaded {
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_driver_$count \
+        -net_name eco_driven_$count \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr count
+}
+utl::info FLW 952 "$count overloaded nets buffered at their drivers"
+
+repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
+# Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes
+# come from detailed wires (GRT-0703). Resizing still turns surplus hold delay cells into buffers.
+repair_timing -setup -setup_margin $::env(DCE_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(DCE_ECO_HOLD_MARGIN) -verbose
+::eco_report "repaired, changed nets estimated"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [::cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [::cell_state $inst]} {
+        dict set changed $name 1
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [::net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$touched} break
+        set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+utl::info FLW 951 "[dict size $changed] cells new, resized or moved, wires of $unrouted nets removed"
+global_route -end_incremental
+
+# the base routes with the router's default seed
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -or_seed -1 -verbose 1]
+detailed_route {*}$route_args
+
+# antennas of the new wires, as the flow's route stage repairs them
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
