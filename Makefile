@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: platform synth outline floorplan place cts route final ci ci-flow check-placed check-floorplan latency clean-flow \
+.PHONY: platform synth outline floorplan place cts route final ci ci-flow check-placed check-floorplan latency density clean-flow \
 	views check-withdrawn clock-report signoff
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
@@ -90,6 +90,10 @@ LATENCY_NETLISTS ?=
 latency:
 	python3 scripts/latency.py
 	for netlist in $(LATENCY_NETLISTS); do python3 scripts/latency.py --netlist $$netlist || exit 1; done
+
+# standard-cell density of the spine and channel X after detailed placement
+density:
+	DENSITY_ODB=$(RESULTS)/3_5_place_dp.odb $(OPENROAD_RUN) scripts/density_map.tcl
 
 STAGE ?= 3_5_place_dp
 CHECK_ENV = CHECK_ODB=$(RESULTS)/$(STAGE).odb CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=flow/config.mk \

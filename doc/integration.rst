@@ -4,7 +4,7 @@ Integration of dce
 ``dce`` is a flat hard block on IHP SG13G2 with six SRAM macros inside. It takes the range compressor's sample
 stream on its south edge and sends the estimate stream to the azimuth reference generator from the same edge.
 Its APB slave, clocks, resets and test ports are on the north edge. The block owns Metal1 to TopMetal1 over its
-whole area and leaves TopMetal2 to the chip. Its die is 2024.16 by 1357.02 um until the outline is frozen (see
+whole area and leaves TopMetal2 to the chip. Its die is 2005.92 by 1345.68 um, from the frozen netlist (see
 :doc:`specification`, Floorplan).
 
 Figures that rest on a layout before extraction, or on the macros' Liberty models alone, are estimates and are

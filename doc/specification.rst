@@ -801,6 +801,13 @@ that limit (``5_global_route.rpt``, max fanout violation count 0). Clock gating 
 228 register sinks (202 on ``core_clk``, 26 on ``apb_clk``) hang on the ungated clock nets, so about 95% of the
 4,830 flip-flops are gated (``4_1_cts.log``, CTS-0010 and CTS-0011).
 
+Each gate is placed beside the register nearest the middle of its registers before the tree is built
+(``flow/pre_cts.tcl``), so its tree starts where its registers are. The tree builder puts a gated tree's root
+buffer at the middle of the registers. Where they lie on both sides of a macro row, that point is inside the
+row, and the legalizer moves the buffer out of it, up to 380 um from its gate. After the tree is built
+(``flow/post_cts.tcl``), every root buffer more than 50 um from its gate is moved back beside it, so the long
+wire is driven by an ``sg13g2_buf_16`` and not by the gate.
+
 The macros take their clock from a branch of their own (DR-11). Before the tree is built
 (``flow/pre_cts.tcl``), their clock pins leave the register net. Afterwards (``flow/macro_clock.tcl``), an
 ``sg13g2_buf_16`` at the clock entry drives a trunk to one ``sg13g2_buf_8`` beside each macro's clock pin, and

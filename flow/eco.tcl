@@ -81,6 +81,30 @@ dict for {name net} $overloaded {
 }
 utl::info FLW 952 "$count overloaded nets buffered at their drivers"
 
+# A register that the placer left far from the rest of its leaf cluster takes its clock over a wire across a
+# macro row, with too much slew at its pin. Such registers get a buffer of their own beside them.
+set far_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set register [[sta::sta_to_db_pin $pin] getInst]
+    if {[llength $driver] != 1 || [[$register getMaster] isBlock]} continue
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+    lassign [$register getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(DCE_ECO_CLOCK_REACH) * $dbu} {
+        dict lappend far_sinks [get_full_name $net] $pin
+    }
+}
+set count 0
+dict for {name pins} $far_sinks {
+    lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -buffer_name eco_clock_$count -net_name eco_clock_net_$count -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+    utl::info FLW 954 "[llength $pins] registers on $name buffered beside [get_full_name [lindex $pins 0]]"
+    incr count
+}
+
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes
 # come from detailed wires (GRT-0703). Resizing still turns surplus hold delay cells into buffers.

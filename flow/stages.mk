@@ -11,6 +11,7 @@ export DCE_ECO_CAP_MARGIN ?= 20
 export DCE_ECO_SETUP_MARGIN ?= 0.15
 export DCE_ECO_HOLD_MARGIN ?= 0.05
 export DCE_ECO_BUFFER ?= sg13g2_buf_8
+export DCE_ECO_CLOCK_REACH ?= 300
 
 # sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner with
 # 12% less, at nominal resistance

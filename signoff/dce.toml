@@ -2,13 +2,19 @@ include = "signoff/dce.limits.toml"
 design = "design.json"
 patience = 4
 
+# the hand-off layout is the ECO on the routed base
 [vars]
-results = "build/flow/results/ihp-sg13g2/dce/base"
+results = "build/flow/results/ihp-sg13g2/dce"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb = "$results/eco/6_final.odb"
+gds = "$results/eco/6_final.gds"
+
+[frozen]
+start = "$results/base/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the ECO only buffers and resizes against the extracted wires, and leaves the ports and the outline; the clock tree is left out because registers over 300 um from their clock buffer get a buffer of their own"
 
 # scan ports: 40% of their clock's period each way; chain 7 starts in the apb domain
 [[timing.port]]
