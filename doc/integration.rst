@@ -54,9 +54,9 @@ every arc (0.17 ns more on ``clk`` to ``m_axis_tvalid`` at the slow corner). The
 The SDC of each mode refers its port delays to registers inside the block (``-reference_pin``), so it serves
 timing of the block's netlist with its parasitics, not of the models. It needs no other file.
 
-In the base run of ``run1``, the netlist holds 43,478 instances including 74 antenna diodes, and each model
-has 207 pins and 301 arcs. The clock-to-output delay of ``m_axis_tvalid`` at the smallest load is 3.49 ns slow
-and 1.55 ns fast.
+In the hand-off layout (``run3`` with its ECO), the netlist holds 43,151 instances including 79 antenna diodes,
+and each model has 207 pins and 301 arcs. The clock-to-output delay of ``m_axis_tvalid`` at the smallest load is
+3.19 ns slow and 1.42 ns fast.
 
 The corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C for the standard cells, -55 C in the macros' fast
 views). The macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (four) and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (two),
@@ -137,10 +137,10 @@ Port         In use                Notes
 While shifting, both ``clk`` and ``pclk`` must carry the shift clock, at most 25 MHz. Either reset may be
 asserted alone. The block's behaviour in that case is given in :doc:`interface` (Resets).
 
-The mean arrival of ``clk`` at the block's flops is 2.760 ns at the slow corner and 1.206 ns at the fast
-corner, and that of ``pclk`` 0.944 ns and 0.407 ns (``make clock-report`` on the base run of ``run1``, with
-extracted parasitics). The chip's tree should reach each clock pin that much ahead of the clock at its
-neighbours' registers.
+The mean arrival of ``clk`` at the block's flops is 2.410 ns at the slow corner and 1.060 ns at the fast
+corner, and that of ``pclk`` 0.956 ns and 0.411 ns (``make clock-report`` on the hand-off views, with extracted
+parasitics). The chip's tree should reach each clock pin that much ahead of the clock at its neighbours'
+registers.
 
 Port budgets
 ------------

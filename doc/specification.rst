@@ -817,39 +817,45 @@ corner and 0.48 ns at the fast corner on ``A_DIN`` and ``A_BM``, and a register 
 and a short wire after its own edge. The aim is an advance of 0.85 ns slow and 0.35 ns fast, and hold repair
 covers the rest.
 
-.. list-table:: Macro clock after repair (``4_1_cts.log``, FLW-0941 and the hold reports after it)
+.. list-table:: Macro clock of ``run3``: after repair (``4_1_cts.log``, FLW-0941) and on the hand-off layout (``make clock-report``)
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - Figure
-     - Slow (1.08 V, 125 C)
-     - Fast (1.32 V, -40 C)
+     - Flow, slow
+     - Flow, fast
+     - Hand-off, slow and fast
    * - Macro hold on ``A_DIN``, ``A_BM`` (macro Liberty)
      - 1.05 to 1.14 ns
      - 0.41 to 0.48 ns
+     -
    * - Advance aimed for
      - 0.85 ns
      - 0.35 ns
+     -
    * - Mean register clock arrival
-     - 2.624 ns
-     - 1.240 ns
+     - 2.503 ns
+     - 1.198 ns
+     - 2.410 and 1.060 ns
    * - Macro clock arrival
-     - 0.817 to 1.163 ns
-     - 0.379 to 0.557 ns
+     - 0.757 to 1.104 ns
+     - 0.356 to 0.535 ns
+     -
    * - Advance
-     - 1.461 to 1.807 ns
-     - 0.683 to 0.861 ns
+     - 1.399 to 1.746 ns
+     - 0.663 to 0.842 ns
+     - 1.199 to 1.697 and 0.526 to 0.759 ns
    * - Worst hold slack at a macro input
-     - 0.92 ns
-     - 0.49 ns
+     - 0.84 ns
+     - 0.43 ns
+     - 0.596 and 0.309 ns
 
-These figures are estimates: they rest on placement parasitics and on the macros' Liberty models, and they
-are checked again with extracted parasitics at sign-off. The same advance is taken from the setup of the paths
-into the macros and given to the read path. After repair the worst setup slack over all paths is 0.30 ns and
-the worst hold slack 0.04 ns in the flow's mode (``4_1_cts.log``). Repair inserted 480 hold buffers for 460
-endpoints (RSZ-0046, RSZ-0032). Note that ``4_cts_final.rpt`` is written before the constraints are read again
-and before repair, so its hold paths count the inputs from the ideal edge and are not the figures of the
-built tree.
+The flow's figures rest on placement parasitics, and the hand-off figures on the extracted parasitics of the
+views. The same advance is taken from the setup of the paths into the macros and given to the read path. After
+repair the worst setup slack over all paths is 0.10 ns and the worst hold slack 0.13 ns in the flow's mode
+(``4_1_cts.log``). Repair inserted 1,261 hold buffers for 1,409 endpoints (RSZ-0046, RSZ-0032). Note that
+``4_cts_final.rpt`` is written before the constraints are read again and before repair, so its hold paths count
+the inputs from the ideal edge and are not the figures of the built tree.
 
 Scan
 ----
