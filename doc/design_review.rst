@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below has its failing case, its severity, the fix now in the
-specification and the test or run that covers it. The status column says whether that test or run has landed
-and passed.
+specification and the test or run that covers it. The status column names the run in which that test or check
+passed. The final sign-off is ``signoff run signoff/dce.toml`` on the hand-off layout, recorded in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ and passed.
      - Block length 16 to 1,024 (other writes get ``pslverr``). A block that ends while the other bank is owned
        is discarded with the sticky OVERRUN bit, the frame in flight is never cut, ``s_axis_tready`` stays high.
      - bench run ``overrun`` (also the BLOCK_LENGTH = 8 write)
-     - open
+     - passed (final sign-off, bench)
    * - DR-2
      - serious
      - After reset the first line is not accumulated, so a write-without-read keyed to pulse 1 reads 256 words
@@ -32,7 +33,7 @@ and passed.
      - Write-without-read driven by a flag set at block start and cleared after the first accumulated line.
      - every bench run compares the first frame after reset with the model; gate simulation from random
        memory; the four-state Icarus run
-     - open
+     - passed (final sign-off, bench and gatesim; four-state run on both netlists)
    * - DR-3
      - serious
      - The 11-tap half-band filter needs bins 2048 to 2051 for sub-look samples 1022 and 1023, so the tail waits
@@ -41,7 +42,7 @@ and passed.
        sub-look block strobe of its own, bank swap after the last sub-look block.
      - model against RTL on the ``quadratic`` scene (centroid varies with range); the ``workload`` run stops the
        stream after the block's last TLAST and still receives its frame
-     - open
+     - passed (final sign-off, bench)
    * - DR-4
      - serious
      - ``rst_n`` released at bin 700 makes the bin counter call it bin 0, and the next line is correlated against
@@ -50,7 +51,7 @@ and passed.
        line is a first line.
      - bench runs ``core_reset`` and ``tlast_error`` (frames equal the model's; a beat in the first cycle after
        reset)
-     - open
+     - passed (final sign-off, bench)
    * - DR-5
      - serious
      - A toggle handshake across a one-domain reset depends on the parity of earlier writes, so the core keeps
@@ -58,28 +59,28 @@ and passed.
      - Four-phase request and acknowledge, both sides idle at reset and waiting while either reset is asserted,
        a full copy after the core's reset, held data.
      - bench runs ``core_reset`` (after an odd and an even number of writes) and ``apb_reset``
-     - open
+     - passed (final sign-off, bench)
    * - DR-6
      - serious
      - A fixed row of 60 + 784.48 + 300 + 784.48 + 60 um needs a core of 2.637 mm2, more than the cells fill at
        52%, and 2,000 by 1,340 um is not 1.5:1.
      - The spine width is derived from the frozen outline (at least 200 um) with gaps of 40 to 60 um.
      - floorplan script and ``scripts/check_floorplan.tcl`` (spine minimum, 1.5:1 outline)
-     - open
+     - passed (``run3``, ``check_floorplan``: spine 316.16 um, 1.5:1)
    * - DR-7
      - moderate
      - Sub-look angles 2.5108 and 2.4872 cycles wrap to -0.4892 and +0.4872, and their plain difference gives an
        ambiguity of -104 instead of 2.
      - Angles are two's-complement fractions of a cycle and differences wrap modulo one cycle.
      - model test at +2.499 and -2.499 PRF; bench run ``ambiguity``
-     - open
+     - passed (model tests; final sign-off, bench)
    * - DR-8
      - moderate
      - A floor shift of 8 bits at ``OPERAND_WIDTH`` 14 biases a weak block of (1,000, 300) a pulse to 11.1 degrees
        instead of 16.7.
      - Round to nearest before the shift.
      - model test of the weak block at width 14
-     - open
+     - passed (model tests)
    * - DR-9
      - moderate
      - A block length changed from 1,024 to 256 at pulse 600 makes an end test of pulse = length - 1 miss, and an
@@ -87,7 +88,7 @@ and passed.
      - Configuration reaches the accumulation only at block boundaries, the phase and fit units take a copy at
        the swap, and a block ends at or beyond its length.
      - bench run ``config_change``
-     - open
+     - passed (final sign-off, bench)
    * - DR-10
      - moderate
      - All-zero input makes the normal matrix zero (rank 2 with signal in two blocks), and an iterative divider
@@ -95,28 +96,28 @@ and passed.
      - Fewer than three weighted blocks or a determinant below the threshold marks the fit invalid, and no
        division is done.
      - model tests; bench run ``zero`` (zero input and signal in two blocks)
-     - open
+     - passed (model tests; final sign-off, bench)
    * - DR-11
      - moderate
      - Macro input hold is 1.05 to 1.14 ns slow and 0.41 to 0.48 ns fast on ``A_DIN`` and ``A_BM``, so a macro clock
        only 0.5 ns early misses hold on 840 pins.
      - Macro clock branch near the root, at least 0.85 ns early slow and 0.35 ns fast, hold repair for the rest.
      - clock-tree run report (macro clock arrival and macro input hold slack at both corners)
-     - open
+     - passed (clock report on the hand-off views)
    * - DR-12
      - moderate
      - Any combinational path from ``paddr`` or ``psel`` to ``prdata``, ``pready`` or ``pslverr`` has 20 - 11 - 11 - 0.6
        = -2.6 ns.
      - ``prdata`` and ``pslverr`` registered in the setup phase, ``pready`` from a register.
      - ``func`` timing of the APB ports at both corners; bench run ``apb``
-     - open
+     - passed (final sign-off, slack and bench)
    * - DR-13
      - minor
      - The spine segment at channel X would hold the splitter's 4,000 cells at 75% local density with both sample
        buses passing through.
      - The splitter spreads into channel X beside the spine, sized from the density map.
      - placement density map in the floorplan run record
-     - open
+     - passed (``run3``, ``make density``: at most 80% in any 40 um bin)
 
 Second review
 -------------
@@ -143,7 +144,7 @@ and run on the design, and the specification now states the outcome.
        restarts the block, so the next accumulated line rewrites all 64 blocks and a short line ends no block.
        The specification now says so.
      - bench run ``tlast_error``
-     - open
+     - passed (final sign-off, bench)
    * - DR-15
      - serious
      - After an APB reset alone, the register file holds reset values while the core keeps its old
@@ -152,7 +153,7 @@ and run on the design, and the specification now states the outcome.
        is loaded only while the handshake is idle, and a handshake waits while either side is in reset.
      - bench runs ``apb_reset`` and ``overrun`` (five APB resets 0 to 4 ``pclk`` cycles after a configuration
        write, with OVERRUN and TLAST_ERROR set)
-     - open
+     - passed (final sign-off, bench)
    * - DR-16
      - serious
      - Settings written during block N for block N+1 were taken when block N ended, so a new ambiguity scale
@@ -160,7 +161,7 @@ and run on the design, and the specification now states the outcome.
      - Fixed. Every setting of a block is read when the block starts, kept with it, and handed to the phase
        and fit units at the swap.
      - bench run ``config_change`` (fails on the earlier RTL)
-     - open
+     - passed (final sign-off, bench)
    * - DR-17
      - moderate
      - A read that starts in the first ``pclk`` cycle after ``presetn`` rises is set up while the slave is still
@@ -168,4 +169,4 @@ and run on the design, and the specification now states the outcome.
      - None needed. ``prdata`` and ``pslverr`` are captured in the first cycle with ``psel`` high and ``pready``
        low, which may be an access phase, and ``pready`` follows that capture.
      - bench run ``apb`` (reads of ``BLOCK_LENGTH`` and of an unmapped offset in that first cycle)
-     - open
+     - passed (final sign-off, bench)

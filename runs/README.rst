@@ -1,0 +1,75 @@
+Runs
+====
+
+Each run that decided something has a record here. WNS and TNS are setup figures at the slow corner, hold is
+the worst hold slack, and area is the standard-cell utilization of the core with macros. Figures come from the
+flow's own reports unless the column says sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 13 10 12 9 18
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``trial``
+     - GDS
+     - +0.39 ns final, -0.003 ns at global route
+     - 0
+     - not kept
+     - none
+     - 0 (router)
+     - 52.1% placed
+   * - ``run1a``
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 52% at floorplan
+   * - ``run1``
+     - GDS, whole sign-off
+     - -0.79 ns final, -0.854 ns sign-off
+     - -10.65 ns final
+     - +0.09 ns after the tree
+     - none (22.06%)
+     - 0 (router)
+     - 58% final
+   * - ``run2``
+     - GDS, ECO tried
+     - -0.66 ns final, -0.001 ns sign-off after the ECO
+     - -3.43 ns final
+     - +0.088 ns fast, sign-off after the ECO
+     - none (22.03%)
+     - 0 (router)
+     - 57% final
+   * - ``run3``
+     - GDS
+     - 0.00 ns final (flow), -0.176 ns extracted
+     - 0.00 ns final (flow), -3.317 ns extracted
+     - +0.13 ns after the tree
+     - none (21.99%)
+     - 0 (router)
+     - 57% final
+   * - ``eco``
+     - GDS, whole sign-off
+     - 0.00 ns final (flow), +0.124 ns sign-off
+     - 0.00 ns
+     - +0.095 ns sign-off
+     - none
+     - 0 (sign-off, drc)
+     - 57% final
+
+``run3`` extracted is the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
+the same extraction as sign-off. The flow's own final report uses its own estimate.
+
+The layout picture ``layout.png`` is generated from the hand-off GDS by::
+
+   klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
+       -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900

@@ -1,0 +1,37 @@
+Project checks on bad inputs
+============================
+
+Each of the project's own checks was run once on a damaged copy of its input, made from the hand-off views or
+``run3``'s placed database in a scratch folder, and each failed. The latency script has its planted fault in
+``signoff/dce.toml`` (``latency_extra_stages``), which sign-off runs as part of ``faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Damage
+     - Result
+   * - ``make check-withdrawn``
+     - the first 512x64 instance of ``dce.v`` renamed to ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - exit 1, ``FAIL: ...withdrawn.v:145763: RM_IHPSG13_1P_1024x64_c2_bm_bist \u_fb_bank0.u_macro``,
+       ``WITHDRAWN FAIL``
+   * - ``scripts/check_floorplan.tcl``
+     - ``DCE_HALO`` 30 in a copy of ``flow/config.mk``, against a layout placed with 20
+     - exit 1, ``FAIL: 93 rows lie within the halo of u_acc_ping.u_macro`` and five more,
+       ``check_floorplan: 6 failures``
+   * - ``scripts/check_placed.tcl``
+     - ``set_false_path -to [get_pins u_no_such_unit.state_reg/D]`` added to a copy of the SDC
+     - exit 1, ``FAIL: get_pins u_no_such_unit.state_reg/D matches nothing``
+   * - ``make scan-sim``
+     - ``scan_in[0]`` and ``scan_in[1]`` swapped at their port buffers in ``dce.v``
+     - exit 2, ``ERROR: chain 0 ends on scan_out[1]``, ``TRACE FAIL``
+   * - ``make fourstate``
+     - the driver of ``m_axis_tvalid`` moved to an unconnected net in ``dce.v``
+     - exit 2, ``ERROR at 400.016 ns: unknown clk-domain output: ... m_axis_tvalid z``, ``FOURSTATE FAIL``
+   * - ``make clock-report``
+     - an SDC without ``apb_clk`` and without ``set_propagated_clock``
+     - exit 2, ``core_clk is not defined and propagated``, ``apb_clk is not defined and propagated``
+
+The scan-shift run was stopped by its chain tracer before simulation, so the simulation's own comparison was
+not seen failing in this try.
