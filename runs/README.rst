@@ -73,3 +73,20 @@ The layout picture ``layout.png`` is generated from the hand-off GDS by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
        -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900
+
+Report excerpts
+---------------
+
+``excerpts/`` holds lines copied unchanged from the logs of the hand-off layout (``run3`` with its ECO):
+
+==================================== ==========================================================================
+File                                 Copied from
+==================================== ==========================================================================
+``signoff-final.txt``                ``signoff run signoff/dce.toml --out build/signoff-final``, notes left out
+``clock-report.txt``                 ``make clock-report``: the figures and the macro clock lines
+``scan-sim.txt``                     ``make scan-sim NETLIST=build/views/dce.v``
+``fourstate-final.txt``              ``make fourstate NETLIST=build/views/dce.v``
+``fourstate-synth.txt``              ``make fourstate`` on a byte-identical copy of ``base/1_2_yosys.v``
+``latency.txt``                      ``scripts/latency.py`` on the RTL, ``1_2_yosys.v`` and ``build/views/dce.v``
+``check-floorplan.txt``              ``make check-floorplan`` on ``3_5_place_dp.odb``
+==================================== ==========================================================================

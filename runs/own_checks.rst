@@ -26,12 +26,13 @@ Each of the project's own checks was run once on a damaged copy of its input, ma
    * - ``make scan-sim``
      - ``scan_in[0]`` and ``scan_in[1]`` swapped at their port buffers in ``dce.v``
      - exit 2, ``ERROR: chain 0 ends on scan_out[1]``, ``TRACE FAIL``
+   * - ``make scan-sim``
+     - the clock pin of ``u_sample_input.ready`` (chain 0) tied to 0 in ``dce.v``
+     - chain tracer passes, simulation exits 2 with ``chain 0: length 613, 677 bits compared, 335 mismatches``,
+       ``SCAN FAIL: 335 mismatching bits``
    * - ``make fourstate``
      - the driver of ``m_axis_tvalid`` moved to an unconnected net in ``dce.v``
      - exit 2, ``ERROR at 400.016 ns: unknown clk-domain output: ... m_axis_tvalid z``, ``FOURSTATE FAIL``
    * - ``make clock-report``
      - an SDC without ``apb_clk`` and without ``set_propagated_clock``
      - exit 2, ``core_clk is not defined and propagated``, ``apb_clk is not defined and propagated``
-
-The scan-shift run was stopped by its chain tracer before simulation, so the simulation's own comparison was
-not seen failing in this try.
