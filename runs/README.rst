@@ -58,7 +58,7 @@ flow's own reports unless the column says sign-off.
      - 0 (router)
      - 57% final
    * - ``eco``
-     - GDS, whole sign-off
+     - GDS, ``SIGNOFF PASS``
      - 0.00 ns final (flow), +0.124 ns sign-off
      - 0.00 ns
      - +0.095 ns sign-off
@@ -83,6 +83,7 @@ Report excerpts
 File                                 Copied from
 ==================================== ==========================================================================
 ``signoff-final.txt``                ``signoff run signoff/dce.toml --out build/signoff-final``, notes left out
+``signoff-record.txt``               the same with ``--record --out build/signoff-record``, notes left out
 ``clock-report.txt``                 ``make clock-report``: the figures and the macro clock lines
 ``scan-sim.txt``                     ``make scan-sim NETLIST=build/views/dce.v``
 ``fourstate-final.txt``              ``make fourstate NETLIST=build/views/dce.v``
