@@ -61,7 +61,7 @@ module correlator
 
   // E2: operands rounded, previous operand zero when there is no previous line
   logic                    valid2;
-  logic                    operand_clk;
+  logic [LANES-1:0]        operand_clk;
   logic [TAG_WIDTH-1:0]    tag2;
   logic [32*LANES-1:0]     previous1;
 
@@ -77,14 +77,7 @@ module correlator
     assign previous1[32*n +: 32] = high1 ? previous_word[32*(1-n) +: 32] : previous_word[32*n +: 32];
   end
 
-  clock_gate u_operand_gate (
-    .clk(clk),
-    .enable(valid1),
-    .test_enable(scan_en),
-    .gated_clk(operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge operand_clk[0]) begin
     tag2 <= tag1;
   end
 
@@ -105,7 +98,15 @@ module correlator
     logic [OPERAND_WIDTH-1:0]             c_real;
     logic [OPERAND_WIDTH-1:0]             c_imag;
 
-    always_ff @(posedge operand_clk) begin
+    // one gate per lane, since the lanes are placed apart
+    clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(valid1),
+      .test_enable(scan_en),
+      .gated_clk(operand_clk[n])
+    );
+
+    always_ff @(posedge operand_clk[n]) begin
       a_real <= round_operand(current1[32*n+15:32*n]);
       a_imag <= round_operand(current1[32*n+31:32*n+16]);
       c_real <= compare1 ? round_operand(previous1[32*n+15:32*n]) : '0;

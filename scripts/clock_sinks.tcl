@@ -98,19 +98,31 @@ foreach key [lsort [dict keys $groups]] {
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-# by clock gate: each gate's spread and its mean against the whole
+# by clock gate: spread, extent and the gate's own clock arrival
 set gates {}
 foreach record $records {
-    dict lappend gates [lindex $record 2] [lindex $record 0]
+    dict lappend gates [lindex $record 2] $record
 }
-puts "gate                                             count    min     mean    max"
+puts "gate                                             count    min     mean    max  spread  at_gate  width height"
+set rows {}
 foreach gate [dict keys $gates] {
-    set values [dict get $gates $gate]
-    lappend rows [list $gate [llength $values] [tcl::mathfunc::min {*}$values] \
-        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    set members [dict get $gates $gate]
+    set values [lmap member $members {lindex $member 0}]
+    set xs [lmap member $members {lindex $member 6}]
+    set ys [lmap member $members {lindex $member 7}]
+    set at_gate -
+    if {$gate ne "-"} {
+        set at_gate [format %.3f [latency [get_pins $gate/CLK]]]
+    }
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    lappend rows [list $gate [llength $values] $minimum [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        $maximum [expr {$maximum - $minimum}] $at_gate \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 foreach row [lsort -real -index 3 $rows] {
-    puts [format "%-48s %6d  %6.3f  %6.3f  %6.3f" {*}$row]
+    puts [format "%-48s %6d  %6.3f  %6.3f  %6.3f  %6.3f  %7s  %5.0f  %5.0f" {*}$row]
 }
 
 # the earliest and latest registers
