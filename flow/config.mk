@@ -59,12 +59,23 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(DCE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCE_FLOW)/post_cts.tcl
-export DCE_CLOCK_BALANCE_QUANTILE = 0.5
 export SETUP_SLACK_MARGIN = 0.05
 
-# repair leaves room for what routing adds: 0.08 ns of hold margin ended at 0.01 ns at the fast corner, and
-# slews and loads estimated before routing rose up to 18% and 25% past their limits once routed
-export HOLD_SLACK_MARGIN = 0.15
+# tree buffers sized to their loads by slew at the slow corner, then balanced by buf_2 chains of about 0.13 ns
+# a stage (measured median 0.114 ns driving a buffer, more driving registers)
+export DCE_CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8
+export DCE_CLOCK_LEAF_SLEW = 0.10
+export DCE_CLOCK_TREE_SIZES = sg13g2_buf_8 sg13g2_buf_16
+export DCE_CLOCK_TREE_SLEW = 0.08
+export DCE_CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export DCE_CLOCK_DELAY_STAGE = 0.13
+export DCE_CLOCK_BALANCE_PASSES = 3
+
+# Hold repair leaves room for the slack that routing takes from the placement estimate at the fast corner. On
+# run4's routed base, endpoints repaired under 0.20 ns lost at most 0.103 ns on scan hops and 0.089 ns on
+# functional paths, so one margin of 0.11 ns covers both groups. Slews and loads estimated before routing rose
+# up to 18% and 25% past their limits once routed.
+export HOLD_SLACK_MARGIN = 0.11
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 25
 

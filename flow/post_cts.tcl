@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 source $::env(DCE_SDC)
 estimate_parasitics -placement
 source $::env(DCE_FLOW)/clock_report.tcl
-source $::env(DCE_FLOW)/clock_balance.tcl
+source $::env(DCE_FLOW)/clock_tree.tcl
 source $::env(DCE_FLOW)/clock_report.tcl
 
 repair_timing_helper

@@ -1,0 +1,211 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# late rise arrival at the slow corner
+proc ::slow_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set arrival ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow } [$path tag]]} {
+            set arrival [$path arrival]
+        }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+        return ""
+    }
+    return [sta::time_sta_ui $arrival]
+}
+
+proc ::sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc ::driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc ::clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc ::is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+        && ![string match *lgcp* [$master getName]]}]
+}
+
+# The builder's own latency buffers balance the gates on its delay model, which put the ungated registers
+# 0.2 to 0.4 ns early. They come out, and the subtrees are balanced below on measured arrivals.
+set builder_delays {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend builder_delays [$inst getName]
+    }
+}
+if {[llength $builder_delays] > 0} {
+    remove_buffers {*}$builder_delays
+}
+utl::info FLW 971 "[llength $builder_delays] delay buffers of the tree builder removed"
+estimate_parasitics -placement
+
+# tree buffers, the deepest first
+set tree {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || [string match macro_clock* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set depth 0
+    set up [[$inst findITerm A] getNet]
+    while {$up ne "NULL" && [set driver [::driver_of $up]] ne ""} {
+        incr depth
+        set input [::clock_input [$driver getInst]]
+        if {$input eq ""} break
+        set up [$input getNet]
+    }
+    lappend tree [list $depth $inst]
+}
+set tree [lsort -integer -decreasing -index 0 $tree]
+
+# Each buffer takes the smallest drive that holds its loads' slew: leaves to the register clock pins at
+# DCE_CLOCK_LEAF_SLEW, since the pins' internal power rises past 0.3 ns at typical and sign-off allows 150 ps,
+# and the rest of the tree at DCE_CLOCK_TREE_SLEW.
+set counts [dict create]
+foreach entry $tree {
+    set inst [lindex $entry 1]
+    set loads {}
+    set leaf 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads [::sta_pin $iterm]
+        if {[::is_register_clock $iterm]} {
+            set leaf 1
+        }
+    }
+    set limit [expr {$leaf ? $::env(DCE_CLOCK_LEAF_SLEW) : $::env(DCE_CLOCK_TREE_SLEW)}]
+    set sizes [expr {$leaf ? $::env(DCE_CLOCK_LEAF_SIZES) : $::env(DCE_CLOCK_TREE_SIZES)}]
+    set chosen [lindex $sizes end]
+    foreach size $sizes {
+        $inst swapMaster [$db findMaster $size]
+        set worst 0.0
+        foreach load $loads {
+            set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+        }
+        if {$worst <= $limit} {
+            set chosen $size
+            break
+        }
+    }
+    $inst swapMaster [$db findMaster $chosen]
+    dict incr counts $chosen
+}
+utl::info FLW 972 "tree buffers sized to their loads: $counts"
+estimate_parasitics -placement
+
+# Balance, from the registers up: below each tree cell, every branch (a buffer, a gate, or the registers
+# on the cell's own net) is brought to the latest branch's mean arrival by buffers added once at the branch's
+# input. Each subtree is balanced before its parent compares it with its siblings, so delay goes in at the
+# highest point that covers an imbalance, above a gate wherever the gate's subtree is early as a whole.
+set buffer_master $::env(DCE_CLOCK_DELAY_BUFFER)
+set ::stage $::env(DCE_CLOCK_DELAY_STAGE)
+set inserted 0
+
+
+proc ::branch_mean {net} {
+    # mean arrival of the registers below a net once balanced, with the delay to add at each branch input
+    upvar #0 ::arrivals arrivals ::stage stage ::plan plan
+    set branches {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match macro_clock* [$inst getName]]} continue
+        if {[::is_register_clock $iterm]} {
+            if {[dict exists $arrivals $iterm]} {
+                lappend registers [dict get $arrivals $iterm]
+            }
+            continue
+        }
+        set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set mean [::branch_mean [$output getNet]]
+        if {$mean ne ""} {
+            lappend branches [list $iterm $mean]
+        }
+    }
+    if {[llength $registers] > 0} {
+        lappend branches [list registers:[$net getName] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+    }
+    if {[llength $branches] == 0} {
+        return ""
+    }
+    set latest [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+    foreach branch $branches {
+        lassign $branch input mean
+        if {$latest - $mean >= $stage / 2.0} {
+            dict set plan $input [list $net [expr {$latest - $mean}]]
+        }
+    }
+    return $latest
+}
+
+foreach clock {core_clk apb_clk} {
+    set root [[[ord::get_db_block] findBTerm [expr {$clock eq "core_clk" ? "clk" : "pclk"}]] getNet]
+    for {set pass 0} {$pass < $::env(DCE_CLOCK_BALANCE_PASSES)} {incr pass} {
+        report_worst_slack -max
+        set ::arrivals [dict create]
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            set arrival [::slow_arrival $pin]
+            if {$arrival ne ""} {
+                dict set ::arrivals [sta::sta_to_db_pin $pin] $arrival
+            }
+        }
+        set ::plan [dict create]
+        set latest [::branch_mean $root]
+        set before $inserted
+        dict for {input entry} $::plan {
+            lassign $entry net wanted
+            if {[string match registers:* $input]} {
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal] && [::is_register_clock $iterm]} {
+                        lappend loads [::sta_pin $iterm]
+                    }
+                }
+                set anchor [lindex $loads 0]
+            } else {
+                set loads [::sta_pin $input]
+                set anchor $loads
+            }
+            lassign [[[sta::sta_to_db_pin $anchor] getInst] getLocation] x y
+            set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set count [expr {int(round($wanted / $::stage))}]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+                    -location $location -buffer_name clkdelay_${clock}_$inserted -net_name clkdelay_${clock}_net_$inserted
+                incr inserted
+            }
+        }
+        utl::info FLW 973 [format "%s pass %d: %d registers, balanced mean %.3f ns, %d branches delayed by %d buffers" \
+            $clock $pass [dict size $::arrivals] $latest [dict size $::plan] [expr {$inserted - $before}]]
+        estimate_parasitics -placement
+    }
+}
+utl::info FLW 974 "$inserted delay buffers at branch inputs"
+detailed_placement
+estimate_parasitics -placement
