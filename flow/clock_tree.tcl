@@ -207,5 +207,56 @@ foreach clock {core_clk apb_clk} {
     }
 }
 utl::info FLW 974 "$inserted delay buffers at branch inputs"
+
+# A buffer stage is 0.13 ns, so branches end up to half a stage apart. Leaf drivers early by more than
+# DCE_CLOCK_TRIM against the clock's mean go down one size, and late ones up one, while their slew allows.
+set leaf_sizes $::env(DCE_CLOCK_LEAF_SIZES)
+foreach clock [lrepeat $::env(DCE_CLOCK_TRIM_ROUNDS) core_clk apb_clk] {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set leaves [dict create]
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set arrival [::slow_arrival $pin]
+        if {$arrival eq ""} continue
+        set driver [::driver_of [$iterm getNet]]
+        dict lappend leaves [$driver getInst] $arrival
+        lappend all $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set slower 0
+    set faster 0
+    dict for {inst values} $leaves {
+        set master [[$inst getMaster] getName]
+        set index [lsearch $leaf_sizes $master]
+        if {$index < 0} continue
+        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+        if {$offset < -$::env(DCE_CLOCK_TRIM) && $index > 0} {
+            set size [lindex $leaf_sizes [expr {$index - 1}]]
+        } elseif {$offset > $::env(DCE_CLOCK_TRIM) && $index < [llength $leaf_sizes] - 1} {
+            set size [lindex $leaf_sizes [expr {$index + 1}]]
+        } else {
+            continue
+        }
+        $inst swapMaster [$db findMaster $size]
+        set worst 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [::sta_pin $iterm]
+            set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+        }
+        if {$worst > $::env(DCE_CLOCK_TRIM_SLEW)} {
+            $inst swapMaster [$db findMaster $master]
+        } elseif {$offset < 0} {
+            incr slower
+        } else {
+            incr faster
+        }
+    }
+    utl::info FLW 975 [format "%s: mean %.3f ns, %d early leaf drivers made smaller, %d late ones larger" $clock $mean \
+        $slower $faster]
+}
 detailed_placement
 estimate_parasitics -placement

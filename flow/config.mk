@@ -63,13 +63,16 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # tree buffers sized to their loads by slew at the slow corner, then balanced by buf_2 chains of about 0.13 ns
 # a stage (measured median 0.114 ns driving a buffer, more driving registers)
-export DCE_CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8
+export DCE_CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export DCE_CLOCK_LEAF_SLEW = 0.10
 export DCE_CLOCK_TREE_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export DCE_CLOCK_TREE_SLEW = 0.08
 export DCE_CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export DCE_CLOCK_DELAY_STAGE = 0.13
 export DCE_CLOCK_BALANCE_PASSES = 3
+export DCE_CLOCK_TRIM = 0.035
+export DCE_CLOCK_TRIM_ROUNDS = 1
+export DCE_CLOCK_TRIM_SLEW = 0.15
 
 # Hold repair leaves room for the slack that routing takes from the placement estimate at the fast corner. On
 # run4's routed base, endpoints repaired under 0.20 ns lost at most 0.103 ns on scan hops and 0.089 ns on
