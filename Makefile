@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	NUM_CORES=$(THREADS)
 
 .PHONY: platform synth outline floorplan place cts route final ci ci-flow check-placed check-floorplan latency density clean-flow \
-	views check-withdrawn check-pin-order clock-report clock-sinks ir-feed lockup-report signoff
+	views check-withdrawn check-pin-order clock-report clock-sinks grid-current ir-feed lockup-report signoff
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
 # Liberty states the output max_capacitance in pF (the older copy gives farads, which stops the resizer), so
@@ -217,10 +217,23 @@ clock-sinks: platform
 		SINKS_SDC=$(CURDIR)/flow/dce.sdc PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD_RUN) scripts/clock_sinks.tcl \
 		| grep -v '^\[\(INFO\|WARNING\)'
 
+# current of the worst 50 by 50 um window of cells and of the worst 50 um of one rail on the routed base, at the
+# flow's default activity and at the workload of the sign-off power run
+GRID_RESULTS ?= $(RESULTS)
+GRID_WORKLOAD ?= $(SIGNOFF_OUT)/power/instances.tsv
+grid-current: platform
+	GRID_LIBS="$(VIEWS_LIBS_slow)" GRID_ODB=$(GRID_RESULTS)/6_final.odb GRID_SDC=$(GRID_RESULTS)/6_final.sdc \
+		GRID_SPEF=$(GRID_RESULTS)/6_final.spef GRID_WORKLOAD=$(GRID_WORKLOAD) GRID_WINDOW=50 GRID_STEP=5 \
+		$(OPENROAD_RUN) scripts/grid_current.tcl > $(BUILD)/grid-current.log 2>&1; \
+		status=$$?; grep -E '^(GRID|FAIL)' $(BUILD)/grid-current.log; exit $$status
+
 # static drop on the hand-off layout with the grid fed at its pins or at the crossings of TopMetal2 straps of
-# the chip at several pitches, an estimate at one activity on every data net
+# the chip at several pitches, to which each strap's own drop is added. IR_ACTIVITY is one activity on every
+# data net, or default for the tool's own, at which the chip's straps are sized.
 IR_FEED := $(BUILD)/ir-feed
 IR_PITCHES ?= pins 100 200 400
+IR_STRAP_WIDTH ?= 10
+IR_ACTIVITY ?= 0.02
 VIEWS_LIBS_typ = $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(VIEWS_MACROS),$(PLATFORM_COPY)/lib/$(macro)_typ_1p20V_25C.lib)
 ir-feed: platform
@@ -228,7 +241,7 @@ ir-feed: platform
 	mkdir -p $(IR_FEED)
 	for pitch in $(IR_PITCHES); do \
 		IR_LIBS="$(VIEWS_LIBS_typ)" IR_ODB=$(VIEWS_ODB) IR_SPEF=$(VIEWS)/dce_slow.spef IR_SDC=$(CURDIR)/flow/dce.sdc \
-		IR_OUT=$(IR_FEED) IR_PITCH=$$pitch IR_STRAP_WIDTH=10 IR_ACTIVITY=0.02 \
+		IR_OUT=$(IR_FEED) IR_PITCH=$$pitch IR_STRAP_WIDTH=$(IR_STRAP_WIDTH) IR_ACTIVITY=$(IR_ACTIVITY) \
 		$(OPENROAD_RUN) scripts/ir_feed.tcl > $(IR_FEED)/$$pitch.log 2>&1 || exit 1; \
 		grep -E '^(Total |Worstcase IR|IR )' $(IR_FEED)/$$pitch.log; \
 	done

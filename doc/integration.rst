@@ -106,8 +106,8 @@ VDD and VSS (1.2 V) are pins on TopMetal1: vertical straps 2.2 um wide over the 
 a TopMetal2 grid that runs east to west across the straps, with a via at every crossing of its own net. The
 block has no ring.
 
-The block's static IR drop is held to 3% (36 mV) on each net. Each figure below rests on its own feed model,
-and all are static.
+The static IR drop from the chip's pads to a cell is held to 3% (36 mV) on each net, of which the block's grid
+takes 2% (24 mV) fed at its pins. Each figure below rests on its own feed model, and all are static.
 
 .. list-table:: Static IR drop of run4's hand-off layout
    :header-rows: 1
@@ -149,13 +149,47 @@ The ``make ir-feed`` rows are estimates at one activity on every data net, which
 power, and they take each TopMetal2 strap as ideal. They show that the block's own grid sets its drop, and that
 the pitch of the chip's straps hardly moves it up to 400 um.
 
-The chip must therefore bring TopMetal2 straps of each net east to west across the block at a pitch of at most
-400 um, with a via array at every crossing of its own net. The straps' own drop then adds to the block's. As an
-estimate, the block draws 46 mA (55.7 mW at 1.2 V). At a 400 um pitch, three or four straps of a net share it,
-about 14 mA each. A strap 10 um wide across the 2018.40 um die has 2.9 ohm (TopMetal2, 0.0145 ohm/sq), so fed
-from both ends it drops about 14 mA x 2.9 ohm / 8 = 5 mV (0.4%) along the block. Its current is under 1.5 mA per
-um of width, far from the 16 mA/um of the technology LEF. With 0.6% for the block at 1.5 times its workload power,
-about 1% is used of the 3%, and the remainder is the chip's from its pads to the straps.
+The chip must bring TopMetal2 straps of each net east to west across the block, with a via array at every
+crossing of its own net. Of the 3% from the pads to a cell, the block's grid takes 2% (24 mV) and the chip keeps
+1% (12 mV) for its straps and pads. The straps are sized at the flow's default activity, at which the block
+draws 161.7 mA at the typical corner (``make ir-feed IR_ACTIVITY=default`` on run4's hand-off layout). Each
+strap of a net carries an equal share, drawn evenly along the 2018.40 um die and fed from both ends, so it
+drops I R / 8 at mid-span, where R is 0.0145 ohm/sq times 2018.40 um over the strap's width.
+
+.. list-table:: Drop along the chip's TopMetal2 straps at 161.7 mA, on the net with fewer straps
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Width
+     - Pitch
+     - Straps (VDD, VSS)
+     - Current a strap
+     - Drop
+   * - 10 um
+     - 400 um
+     - 4, 3
+     - 53.9 mA
+     - 19.7 mV (1.64%)
+   * - 10 um
+     - 200 um
+     - 7, 6
+     - 27.0 mA
+     - 9.9 mV (0.82%)
+   * - 10 um
+     - 150 um
+     - 9, 9
+     - 18.0 mA
+     - 6.6 mV (0.55%)
+   * - 20 um
+     - 300 um
+     - 5, 4
+     - 40.4 mA
+     - 7.4 mV (0.62%)
+
+The chip must therefore bring straps 10 um wide at most 150 um apart, or 20 um wide at most 300 um apart, so
+that they take at most 7.4 mV and leave at least 4.6 mV of its 12 mV for the pads and its grid up to the
+block. The straps carry under 6 mA per um of width, well below the 16 mA/um of the technology LEF.
+``make ir-feed`` adds each strap's drop to the worst drop of the block's grid, as if both fell on one cell.
 
 Pins
 ----

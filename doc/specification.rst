@@ -717,43 +717,262 @@ the grid as follows.
      - Use
    * - Metal1
      - Follow-pin rails, 0.44 um wide, on every row.
+   * - Metal4
+     - Vertical straps, 2.2 um wide, a VDD and VSS pair every 25.2 um, the two nets 12.6 um apart, over the
+       standard-cell area and cut at the macros. The first VSS strap is centred 4.2 um in from the west edge
+       of the core. This puts a VSS strap 6.1 um inside the west end of the spine's rows and a VDD strap
+       5.3 um inside their east end, and every Metal4 strap at least 3.2 um off the centre of a TopMetal1
+       strap. A via stack joins every rail of the strap's net.
+   * - Metal5
+     - Horizontal straps, 4.0 um wide, a VDD and VSS pair every 50.4 um, over the standard-cell area and cut at
+       the macros. Over each macro, straps 2.0 um wide at a 20 um pitch cross the macro's Metal4 ``VDD!``,
+       ``VDDARRAY!`` and ``VSS!`` pins. Both kinds are tied down to Metal4 and up to TopMetal1.
    * - TopMetal1
      - Vertical straps, 2.2 um wide, a VDD and VSS pair every 75.6 um (20 rows), the two nets 37.8 um apart.
        The first VSS strap is centred 13.6 um in from the west edge of the core. Each strap runs the full
-       height of the die and is a supply pin. A via stack joins the rails at every crossing.
-   * - Metal5
-     - Horizontal straps over each macro, 2.0 um wide at a 20 um pitch, that cross the macro's Metal4
-       ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are tied up to the TopMetal1 straps above.
+       height of the die and is a supply pin. A via stack joins every rail of its net.
 
-``VDDARRAY!`` joins ``VDD``. There is no ring. The floorplan database (``2_4_floorplan_pdn.odb``) holds 26 VDD
-and 27 VSS straps on TopMetal1.
+``VDDARRAY!`` joins ``VDD``. There is no ring. The via arrays are the largest that each crossing holds, and the
+floorplan database (``2_4_floorplan_pdn.odb``) has them as follows.
 
-Static IR drop is limited to 3% of 1.2 V (36 mV) on each of VDD and VSS, fed from the TopMetal1 pins. At the
-chip, the drop from the pads to a cell passes the chip's TopMetal2 grid and then the block's grid, and the two
-add. The block therefore gets only its share of the chip's total. If the chip's own limit is 5%, its grid may
-drop 2% (24 mV) up to the block's pins.
-
-The estimate below was made before routing and rests on the power that ``5_global_route.rpt`` reported at the
-slow corner with default activity (135 mW, of which 13.6 mW in the macros). The figure that counts is the
-sign-off's IR check on the routed layout with the workload's activity. In run4 it gives 0.19% (2.27 mV) on VDD
-and 0.17% (2.06 mV) on VSS, and :doc:`integration` (Supplies) compares other feed models.
-
-.. list-table:: IR-drop estimate for each rail
+.. list-table:: Via arrays of the grid
    :header-rows: 1
-   :widths: 55 45
+   :widths: 34 40 26
 
-   * - Step
-     - Figure
-   * - Cell current, 121 mW at 1.2 V over 1.89 mm2 of rows
-     - 101 mA, 0.20 uA per um of rail
-   * - Metal1 rail, 0.135 ohm/sq at 0.44 um (0.31 ohm/um), fed both ends every 75.6 um
-     - 15 uA a feed, 0.04 mV at mid-span
-   * - Via stack from Metal1 to TopMetal1, one cut a layer at worst (84 ohm)
-     - 1.3 mV
-   * - Macros, 1.9 mA each over about 90 Metal5 to TopMetal1 crossings of each net
-     - about 20 uA a crossing, under 0.1 mV
+   * - Crossing
+     - Cuts
+     - Resistance
+   * - Metal1 rail to Metal4 strap
+     - 5 on each of Via1, Via2 and Via3 (1 by 5)
+     - 12 ohm
+   * - Metal1 rail to TopMetal1 strap
+     - 5 on each of Via1 to Via4, 2 on TopVia1
+     - 18 ohm
+   * - Metal4 strap to Metal5 strap
+     - 32 on Via4 (8 by 4)
+     - 0.63 ohm
+   * - Metal5 strap to TopMetal1 strap
+     - 8 on TopVia1 (4 by 2)
+     - 0.5 ohm
 
-So the estimated drop stays below about 2 mV, well inside 36 mV.
+Resistances are those of the PDK's technology LEF (``sg13g2_tech.lef``), which the flow's IR analysis and
+sign-off use: 0.135 ohm/sq on Metal1, 0.103 ohm/sq on Metal2 to Metal5, 0.021 ohm/sq on TopMetal1 and
+0.0145 ohm/sq on TopMetal2, 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% of 1.2 V from the chip's pads to a cell on each of VDD and VSS. The drop of the
+chip's TopMetal2 grid and that of the block's grid add, so the block takes 2% (24 mV) on each rail, fed at its
+TopMetal1 pins, and the chip keeps 1% (12 mV) for its straps and pads (:doc:`integration`, Supplies). The
+block's share holds at the flow's default activity as well as at the workload.
+
+The grid is sized from local current, not from the block's mean. ``scripts/grid_current.tcl`` takes the power
+of every instance on run4's routed layout at the slow corner with its extracted parasitics, once with the
+flow's default activity, as its final report computes it, and once from the sign-off power table of the
+workload. It then finds the 50 by 50 um window of standard cells that draws most, and the 50 um of one rail
+that carries most. A rail carries the cells of the rows on both sides of it.
+
+.. list-table:: Local current of run4 (``scripts/grid_current.tcl``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Default activity
+     - Workload
+   * - Block current, macros included
+     - 130.2 mA (157 mW)
+     - 46.4 mA
+   * - Worst 50 by 50 um window
+     - 2.42 mA, south band at the east edge (x 1945 to 1995, y 270 to 320 um)
+     - 0.34 mA, spine between rows B and C (x 875 to 925, y 560 to 610 um)
+   * - Worst 50 um of one rail
+     - 0.589 mA (11.8 uA/um)
+     - 0.166 mA (3.3 uA/um)
+
+The worst case is a cell at the end of the worst rail, 25.2 um past the last Metal4 strap of its net (one
+strap pitch), with the worst window's current density (0.97 uA/um2 at the default activity) everywhere
+around it. Its current passes the rail, the stack to Metal4, the Metal4 strap to the nearest Metal5 strap of
+its net, the Via4 array, the Metal5 strap to the nearest TopMetal1 strap, and the TopVia1 array. The TopMetal1
+straps are the pins, and the via stacks from the rails straight up to TopMetal1 are left out, which adds
+margin.
+
+.. list-table:: Worst drop of each part of the grid, on either rail
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Default
+     - Workload
+     - Share of 24 mV (default)
+   * - Metal1 rail, 0.31 ohm/um, 25.2 um to the stack (j r L^2 / 2)
+     - 1.15 mV
+     - 0.32 mV
+     - 5%
+   * - Stack to Metal4, 12 ohm, current of 37.8 um of rail
+     - 5.34 mV
+     - 1.51 mV
+     - 22%
+   * - Metal4 strap, 0.047 ohm/um, fed every 50.4 um from both sides
+     - 0.36 mV
+     - 0.05 mV
+     - 2%
+   * - Via4 array, 0.63 ohm, 25.2 by 50.4 um of cells
+     - 0.77 mV
+     - 0.11 mV
+     - 3%
+   * - Metal5 strap, 0.026 ohm/um, fed every 75.6 um from both sides
+     - 0.90 mV
+     - 0.13 mV
+     - 4%
+   * - TopVia1 array, 0.5 ohm, 50.4 by 75.6 um of cells
+     - 1.84 mV
+     - 0.26 mV
+     - 8%
+   * - Total
+     - 10.4 mV
+     - 2.4 mV
+     - 43%
+
+The stack from the rail to Metal4 takes most of the drop, because the 0.44 um rail holds a single row of
+cuts. The Metal4 pitch is set by it: at 37.8 um the stack alone would take 8 mV at a rail end. Wider or denser
+TopMetal1 over the spine is not needed, since the TopVia1 arrays under the Metal5 straps take 8% of the
+budget.
+
+At the typical corner the same activity draws 161.7 mA instead of 130.2 mA, and the total grows in proportion
+to 12.9 mV (54%).
+
+The same steps explain run4's grid, whose rails went straight to the TopMetal1 straps through the 18 ohm stack
+with nothing between. At mid-span between two straps of a net the worst rail drops 18.6 mV, most of it in the
+stack, which carries the current of 75.6 um of rail. At the east edge of the core the rows run 44.4 um past
+the last VDD strap, and there the steps give 21 mV where the flow's report found 25.5 mV. Its 42.6 mV on VSS
+in the spine (x 873, y 699 um) lies on two rails that start 20 um from a row B macro and reach their first VSS
+stack 65 um further east. The cells there draw little and the steps give under 5 mV. The analysis builds
+those rails from the rail and the cells' own Metal1 pin shapes, and it resolves the rail there with far more
+resistance than its sheet value, so that 0.4 mA into the stack drops some 40 mV. The drop at such a rail end
+grows with the current that runs along the rail to its first stack, so the Metal4 offset puts a stack of each
+net near the ends of the spine's rows.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The flow's IR analysis (``analyze_power_grid`` at the slow corner, as the final report runs it, with placement
+parasitics) was run with the default activity and with the workload's activity from sign-off, which it takes
+by net name. Each database was also analysed with release 1.0's grid, built again on it.
+
+.. list-table:: Worst static drop on VDD and VSS, fed at the TopMetal1 pins
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Database
+     - Grid
+     - Default VDD
+     - Default VSS
+     - Workload VDD / VSS
+   * - run4 after the tree (157 mW, workload 44.5 mW)
+     - release 1.0
+     - 26.5 mV
+     - 42.7 mV
+     - 2.8 / 4.3 mV
+   * - the same
+     - this grid
+     - 3.3 mV
+     - 4.9 mV
+     - 0.6 / 0.5 mV
+   * - this grid's block at global route (142 mW, workload 43.5 mW)
+     - release 1.0
+     - 12.4 mV
+     - 42.5 mV
+     - 3.1 / 10.2 mV
+   * - the same
+     - this grid
+     - 5.5 mV
+     - 2.4 mV
+     - 1.3 / 1.0 mV
+
+Routed, with extracted parasitics, the same block gives 5.96 mV (0.50%) on VDD and 2.51 mV (0.21%) on VSS in
+the flow's final report at its default activity (143 mW), against run4's 2.12% and 3.55%. At global route the
+worst figures with this grid lie at the west end of the spine's rows, where release 1.0's grid had its worst
+VSS figures too. Every figure stays under a third of the block's 2%.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+A Metal4 strap with its spacing takes 6 of the 0.48 um tracks, so the pairs take 12 of every 52.5 tracks
+(23%) over the standard-cell area. A Metal5 strap takes 11 of the 0.42 um tracks, so the pairs take 22 of
+every 120 (18%). Over the macros, Metal4 was never free and the Metal5 straps are those of release 1.0. The
+table counts, across each region, the tracks that cross a cut line, those that the new straps take, and the
+most global routes that cross any such line (route guides on 7.2 um routing cells), for run4 and for the
+block with this grid.
+
+.. list-table:: Metal4 and Metal5 tracks against global-route demand
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Region and layer
+     - Tracks
+     - Straps take
+     - Demand, run4
+     - Demand, this grid
+   * - South pin field, Metal4 (x 16 to 420 um)
+     - 841
+     - 184
+     - 62
+     - 82
+   * - South pin field, Metal5 (y 11 to 100 um)
+     - 211
+     - 40
+     - 15
+     - 16
+   * - Channel X, Metal4 (x 16 to 2002 um)
+     - 4,136
+     - 908
+     - 443
+     - 515
+   * - Channel X, Metal5 (y 813 to 1123 um)
+     - 738
+     - 132
+     - 138
+     - 166
+   * - Spine beside rows B and C, Metal4 (x 871 to 1147 um)
+     - 575
+     - 126
+     - 242
+     - 274
+   * - Spine beside rows B and C, Metal5 (y 443 to 813 um)
+     - 880
+     - 165
+     - 52
+     - 75
+   * - South band, Metal4 (x 16 to 2002 um)
+     - 4,136
+     - 908
+     - 648
+     - 754
+   * - South band, Metal5 (y 11 to 443 um)
+     - 1,027
+     - 187
+     - 406
+     - 419
+
+The pin field's wide buses leave the south edge on Metal2 and Metal3 and use little of Metal4 and Metal5, so
+the straps can cross it. In every region the demand stays well inside the tracks that the straps leave. The
+via stacks from the rails to Metal4 also leave Metal2 pads at every crossing, which take a fifth of the
+Metal2 tracks. Global routing has no overflow on any layer. Metal2 is 46.5% used, Metal4 18.8% and Metal5
+15.3%, against 43.6%, 12.7% and 11.6% in run4.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+Decap does not change static drop and is not counted in the budget above. It is placed for the supply noise
+of the clock buffers and the macros' pin rows by ``flow/decap.tcl``, which runs before the fill cells, once
+the block is routed, and takes no room from placement or repair. ``sg13g2_decap_8`` and then
+``sg13g2_decap_4`` fill the free sites within 10 um of every buffer and inverter of the clock trees, and those
+of the two rows (8 um) in front of each macro's signal pins. Each decap cell is locked, so the ECO's
+``remove_fillers`` keeps it. On this grid's routed block, 17,285 decap cells (0.19 mm2) stand beside 1,758 clock
+buffers and the six pin rows, and all of them remain after the ECO's own placement steps (``remove_fillers``,
+legalization, fill). Their leakage at the typical corner is 0.4 nW for
+``sg13g2_decap_4`` and 0.8 nW for ``sg13g2_decap_8``, under 14 uW in all.
 
 Clock tree
 ----------

@@ -82,8 +82,12 @@ export HOLD_SLACK_MARGIN = 0.11
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 25
 
-# routing, fill cells without decap
+# routing, then decap beside the clock buffers and the macros' pin rows, then fill cells
 export PRE_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
+export PRE_FILLCELL_TCL = $(DCE_FLOW)/decap.tcl
+export DCE_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DCE_DECAP_REACH = 10
+export DCE_DECAP_PIN_BAND = 8
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -7,11 +7,23 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cells: Metal1 rails under TopMetal1 straps, which are the block's supply pins. TopMetal2 is the chip's.
+# cells: Metal1 rails, Metal4 and Metal5 straps, TopMetal1 straps that are the block's supply pins. TopMetal2
+# is the chip's.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# The offset puts a VSS strap 4.2 um inside the west edge of the core, 6.1 um inside the west end of the
+# spine's rows and a VDD strap 5.3 um inside their east end, where the rows stop 20 um short of the macros.
+# Every Metal4 strap then stands at least 3.2 um off the centre of a TopMetal1 strap, so that their via
+# stacks keep apart.
+add_pdn_stripe -grid core -layer Metal4 -width 2.2 -pitch 25.2 -offset 4.2
+add_pdn_stripe -grid core -layer Metal5 -width 4.0 -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macros: Metal5 straps across their upright Metal4 VDD!, VDDARRAY! and VSS! pins, tied up to TopMetal1
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
