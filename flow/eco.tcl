@@ -71,7 +71,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 set dbu [$block getDbUnitsPerMicron]
 set count 0
-dict for {name net} $overloaded {
+foreach name [lsort [dict keys $overloaded]] {
+    set net [dict get $overloaded $name]
     set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
     set box [$driver getBBox]
     insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_driver_$count \
@@ -96,7 +97,8 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set count 0
-dict for {name pins} $far_sinks {
+foreach name [lsort [dict keys $far_sinks]] {
+    set pins [lmap pin_name [lsort [lmap pin [dict get $far_sinks $name] {get_full_name $pin}]] {get_pins $pin_name}]
     lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
     insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
         -buffer_name eco_clock_$count -net_name eco_clock_net_$count -location [list [expr {$x / double($dbu)}] \
@@ -104,6 +106,14 @@ dict for {name pins} $far_sinks {
     utl::info FLW 954 "[llength $pins] registers on $name buffered beside [get_full_name [lindex $pins 0]]"
     incr count
 }
+
+# The routed wires move the clock's branches apart again (t12: 0.24 ns of skew after the tree, 0.52 ns on the
+# extracted wires), so the branches are balanced once more on the extracted arrivals.
+set ::clock_prefix eco_delay
+set ::clock_passes $::env(DCE_ECO_CLOCK_PASSES)
+set ::clock_trim_rounds 0
+proc ::clock_update {} {}
+source $::env(DCE_FLOW)/clock_branches.tcl
 
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes

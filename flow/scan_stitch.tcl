@@ -271,8 +271,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# drop the ties that held the scan outputs low
-foreach net [lsort -unique $old_outputs] {
+# Drop the ties that held the scan outputs low, taken by name. A list of database handles sorts by heap
+# address, so the ties would be freed in an order that changes from run to run, and the ids that placement
+# repair gives its new buffers, and with them the router's net order, would follow it.
+foreach name [lsort -unique [lmap net $old_outputs {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]] > 0} continue
     set drivers {}
     set loads 0
