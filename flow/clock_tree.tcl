@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
+source $::env(DCE_FLOW)/clock_procs.tcl
 
 # The builder's own latency buffers balance the gates on its delay model, which put the ungated registers
 # 0.2 to 0.4 ns early. They come out, and the subtrees are balanced below on measured arrivals.

@@ -113,6 +113,7 @@ set ::clock_prefix eco_delay
 set ::clock_passes $::env(DCE_ECO_CLOCK_PASSES)
 set ::clock_trim_rounds 0
 proc ::clock_update {} {}
+source $::env(DCE_FLOW)/clock_procs.tcl
 source $::env(DCE_FLOW)/clock_branches.tcl
 
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
