@@ -218,3 +218,57 @@ and run on the design, and the specification now states the outcome.
        margin on scan-chain hops at the fast corner, not the skew.
      - tree trials t0 to t3 (``runs/tree_trials.rst``), run4's clock report
      - passed (run4)
+   * - DR-23
+     - serious
+     - The block's grid was to take the whole 3% at its TopMetal1 pins. At the flow's default activity the chip's
+       TopMetal2 straps, 10 um every 400 um, carry about 48 mA each and drop about 17 mV, which comes on top.
+       ``make ir-feed`` took each strap as ideal.
+     - The block takes 2% (24 mV) per rail at the default activity and at the workload, and the chip keeps 1%.
+       The grid is derived from the worst 50 um window of local current (specification, Power grid), and the
+       integration notes give the strap pitch and width for the chip's share. ``make ir-feed`` adds the
+       straps' own drop.
+     - the flow's IR report on the hand-off layout, ``make ir-feed`` with strap resistance, ``signoff`` ir
+     - open
+   * - DR-24
+     - serious
+     - A subtree of equal depth does not give one insertion delay. In trial t0 the ungated registers arrived 0.2
+       to 0.4 ns before the gated ones, and two compact gates were 0.40 ns apart.
+     - The tree builder's latency buffers are removed, and every branch, from the registers up to the gates and
+       the root, is brought to its latest sibling on measured arrivals by buffers at its input, counted in the
+       record. The sub-look operand gate is split per lane in the RTL.
+     - tree trials t4 to t13 (``runs/tree_trials_1_1.rst``) with the clock-sink report by gate, the hand-off
+       clock report
+     - open
+   * - DR-25
+     - moderate
+     - A tree judged at the tree stage misses what routing, extraction and the ECO add. Run4's tree measured
+       0.511 ns slow at the tree stage and 0.676 ns on the views.
+     - The tree-stage aim is 0.235 ns slow. The chosen tree is taken through routing and extraction before the
+       clean run, and the ECO balances the branches again on the extracted wires.
+     - trials t12 and t13, the clean run's clock report
+     - open
+   * - DR-26
+     - moderate
+     - Hold cells do not follow skew (1,440 at 0.798 ns, 1,470 at 0.511 ns), so the 0.15 ns margin, not the
+       tree, sets their count, and a new margin needs a routed measurement.
+     - ``scripts/hold_margin.tcl`` compares the placed estimate with the routed extraction at the fast corner
+       on run4's routed base, per group. In the repair band the largest loss is 0.103 ns on scan hops and
+       0.089 ns on functional paths, so ``HOLD_SLACK_MARGIN`` is 0.11 ns.
+     - ``runs/excerpts/hold-margin.txt``, the clean run's hold cells and ``signoff`` hold at every corner
+     - open
+   * - DR-27
+     - moderate
+     - The integration notes tell the chip to advance ``clk`` by run4's insertion. A new tree that arrives at
+       another time lets outputs change inside the neighbour's hold window on a chip built to release 1.0.
+     - The new arrivals and macro advance are published beside run4's, as a change that the chip's tree must
+       follow, in the integration notes and the release notes.
+     - the clean run's clock report, the integration notes' clock table
+     - open
+   * - DR-28
+     - minor
+     - The ECO's ``remove_fillers`` deletes every unlocked spacer cell, decap included, so decap placed by the
+       flow would not reach the hand-off layout.
+     - Decap is placed after routing beside the clock buffers and the rows facing the macros' pins, and locked.
+       It is not counted as a means for the static target.
+     - decap count in the routed base and in the hand-off netlist
+     - open

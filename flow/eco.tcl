@@ -109,12 +109,16 @@ foreach name [lsort [dict keys $far_sinks]] {
 
 # The routed wires move the clock's branches apart again (t12: 0.24 ns of skew after the tree, 0.52 ns on the
 # extracted wires), so the branches are balanced once more on the extracted arrivals.
+# The scripts run inside a procedure, as the flow's hooks do, so that their variables stay local.
 set ::clock_prefix eco_delay
 set ::clock_passes $::env(DCE_ECO_CLOCK_PASSES)
 set ::clock_trim_rounds 0
 proc ::clock_update {} {}
-source $::env(DCE_FLOW)/clock_procs.tcl
-source $::env(DCE_FLOW)/clock_branches.tcl
+proc ::eco_clock_balance {} {
+    source $::env(DCE_FLOW)/clock_procs.tcl
+    source $::env(DCE_FLOW)/clock_branches.tcl
+}
+::eco_clock_balance
 
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes
