@@ -82,6 +82,30 @@ foreach name [lsort [dict keys $overloaded]] {
 }
 utl::info FLW 952 "$count overloaded nets buffered at their drivers"
 
+# A macro output loaded past DCE_ECO_MACRO_CAP gets the same buffer. Sign-off's extraction put one such net
+# 0.4 fF over the outputs' 64 fF limit, where the flow's read it at the limit.
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        sta::redirect_string_begin
+        report_net -digits 5 [get_full_name $net]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+            utl::error FLW 955 "no total capacitance for [get_full_name $net]"
+        }
+        if {$load < $::env(DCE_ECO_MACRO_CAP)} continue
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_macro_driver_$count \
+            -net_name eco_macro_driven_$count \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        incr count
+    }
+}
+utl::info FLW 956 "$count macro outputs near their capacitance limit buffered at the pin"
+
 # A register that the placer left far from the rest of its leaf cluster takes its clock over a wire across a
 # macro row, with too much slew at its pin. Such registers get a buffer of their own beside them.
 set far_sinks {}
@@ -106,19 +130,6 @@ foreach name [lsort [dict keys $far_sinks]] {
     utl::info FLW 954 "[llength $pins] registers on $name buffered beside [get_full_name [lindex $pins 0]]"
     incr count
 }
-
-# The routed wires move the clock's branches apart again (t12: 0.24 ns of skew after the tree, 0.52 ns on the
-# extracted wires), so the branches are balanced once more on the extracted arrivals.
-# The scripts run inside a procedure, as the flow's hooks do, so that their variables stay local.
-set ::clock_prefix eco_delay
-set ::clock_passes $::env(DCE_ECO_CLOCK_PASSES)
-set ::clock_trim_rounds 0
-proc ::clock_update {} {}
-proc ::eco_clock_balance {} {
-    source $::env(DCE_FLOW)/clock_procs.tcl
-    source $::env(DCE_FLOW)/clock_branches.tcl
-}
-::eco_clock_balance
 
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes

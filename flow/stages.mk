@@ -13,7 +13,8 @@ export DCE_ECO_SETUP_MARGIN ?= 0.15
 export DCE_ECO_HOLD_MARGIN ?= 0.05
 export DCE_ECO_BUFFER ?= sg13g2_buf_8
 export DCE_ECO_CLOCK_REACH ?= 300
-export DCE_ECO_CLOCK_PASSES ?= 2
+# 95% of the macros' 64 fF output limit, in pF
+export DCE_ECO_MACRO_CAP ?= 0.0608
 
 # sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner with
 # 12% less, at nominal resistance
