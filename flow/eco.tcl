@@ -93,10 +93,10 @@ foreach inst [$block getInsts] {
         sta::redirect_string_begin
         report_net -digits 5 [get_full_name $net]
         set text [sta::redirect_string_end]
-        if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+        if {![regexp {Total capacitance: ([0-9.]+)-?([0-9.]*)} $text -> low high]} {
             utl::error FLW 955 "no total capacitance for [get_full_name $net]"
         }
-        if {$load < $::env(DCE_ECO_MACRO_CAP)} continue
+        if {max($low, $high eq "" ? 0 : $high) < $::env(DCE_ECO_MACRO_CAP)} continue
         set box [[sta::sta_to_db_pin $pin] getBBox]
         insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_macro_driver_$count \
             -net_name eco_macro_driven_$count \
