@@ -228,7 +228,7 @@ and run on the design, and the specification now states the outcome.
        integration notes give the strap pitch and width for the chip's share. ``make ir-feed`` adds the
        straps' own drop.
      - the flow's IR report on the hand-off layout, ``make ir-feed`` with strap resistance, ``signoff`` ir
-     - open
+     - passed (run6: flow report 0.53% and 0.43% at the default activity, sign-off ir 0.05% and 0.06% (0.56 and 0.66 mV))
    * - DR-24
      - serious
      - A subtree of equal depth does not give one insertion delay. In trial t0 the ungated registers arrived 0.2
@@ -238,7 +238,7 @@ and run on the design, and the specification now states the outcome.
        record. The sub-look operand gate is split per lane in the RTL.
      - tree trials t4 to t13 (``runs/tree_trials_1_1.rst``) with the clock-sink report by gate, the hand-off
        clock report
-     - open
+     - passed at the tree stage (run6: 0.221 ns slow); the slow target on the views is open (``tb/pending``)
    * - DR-25
      - moderate
      - A tree judged at the tree stage misses what routing, extraction and the ECO add. Run4's tree measured
@@ -246,7 +246,7 @@ and run on the design, and the specification now states the outcome.
      - The tree-stage aim is 0.235 ns slow. The chosen tree is taken through routing and extraction before the
        clean run, and the ECO balances the branches again on the extracted wires.
      - trials t12 and t13, the clean run's clock report
-     - open
+     - run: t12 and t13 routed before run6; open, 0.484 ns slow on run6's views (``tb/pending``)
    * - DR-26
      - moderate
      - Hold cells do not follow skew (1,440 at 0.798 ns, 1,470 at 0.511 ns), so the 0.15 ns margin, not the
@@ -255,7 +255,7 @@ and run on the design, and the specification now states the outcome.
        on run4's routed base, per group. In the repair band the largest loss is 0.103 ns on scan hops and
        0.089 ns on functional paths, so ``HOLD_SLACK_MARGIN`` is 0.11 ns.
      - ``runs/excerpts/hold-margin.txt``, the clean run's hold cells and ``signoff`` hold at every corner
-     - open
+     - passed (run6: 607 and 845 hold cells, sign-off hold +0.062 ns)
    * - DR-27
      - moderate
      - The integration notes tell the chip to advance ``clk`` by run4's insertion. A new tree that arrives at
@@ -263,7 +263,7 @@ and run on the design, and the specification now states the outcome.
      - The new arrivals and macro advance are published beside run4's, as a change that the chip's tree must
        follow, in the integration notes and the release notes.
      - the clean run's clock report, the integration notes' clock table
-     - open
+     - passed (run6's clock report in the integration and release notes)
    * - DR-28
      - minor
      - The ECO's ``remove_fillers`` deletes every unlocked spacer cell, decap included, so decap placed by the
@@ -271,4 +271,4 @@ and run on the design, and the specification now states the outcome.
      - Decap is placed after routing beside the clock buffers and the rows facing the macros' pins, and locked.
        It is not counted as a means for the static target.
      - decap count in the routed base and in the hand-off netlist
-     - open
+     - passed (run6: 17,253 decap cells in the routed base and on the hand-off layout)

@@ -969,8 +969,8 @@ of the clock buffers and the macros' pin rows by ``flow/decap.tcl``, which runs 
 the block is routed, and takes no room from placement or repair. ``sg13g2_decap_8`` and then
 ``sg13g2_decap_4`` fill the free sites within 10 um of every buffer and inverter of the clock trees, and those
 of the two rows (8 um) in front of each macro's signal pins. Each decap cell is locked, so the ECO's
-``remove_fillers`` keeps it. On this grid's routed block, 17,285 decap cells (0.19 mm2) stand beside 1,758 clock
-buffers and the six pin rows, and all of them remain after the ECO's own placement steps (``remove_fillers``,
+``remove_fillers`` keeps it. In run6, 17,253 decap cells (0.19 mm2) stand beside 1,859 clock buffers and inverters
+and the six pin rows, and all of them remain on the hand-off layout after the ECO (``remove_fillers``,
 legalization, fill). Their leakage at the typical corner is 0.4 nW for
 ``sg13g2_decap_4`` and 0.8 nW for ``sg13g2_decap_8``, under 14 uW in all.
 
@@ -978,44 +978,58 @@ Clock tree
 ----------
 
 ``clk`` enters at x = 1006.56 um on the north edge, in the spine. The register tree is built by the flow's
-clock-tree synthesis from ``sg13g2_buf_16``, with a buffer at most every 100 um and leaves of at most eight sinks
-(``CTS_CLUSTER_SIZE``), which matches the fanout limit of 8 in the Liberty. After global routing no net breaks
-that limit (``5_global_route.rpt``, max fanout violation count 0). Clock gating is written into the RTL through
-``clock_gate``: 77 gates, 69 on ``core_clk`` and 8 on ``apb_clk``, each with its test enable on ``scan_en``. Only
-228 register sinks (202 on ``core_clk``, 26 on ``apb_clk``) hang on the ungated clock nets, so about 95% of the
-4,900 flip-flops are gated (run4, ``4_1_cts.log``, CTS-0010 and CTS-0011).
+clock-tree synthesis with a buffer at most every 100 um and leaves of at most eight sinks
+(``CTS_CLUSTER_SIZE``), which matches the fanout limit of 8 in the Liberty. Clock gating is written into the RTL
+through ``clock_gate``: 78 gates, 70 on ``core_clk`` and 8 on ``apb_clk``, each with its test enable on
+``scan_en``. The sub-look correlator has one operand gate per lane, because its lanes are placed 530 um apart
+and a shared gate set the latest arrivals of release 1.0. Only 228 register sinks (202 on ``core_clk``, 26 on
+``apb_clk``) hang on the ungated clock nets, so about 95% of the 4,900 flip-flops are gated.
 
 Each gate is placed beside the register nearest the middle of its registers before the tree is built
-(``flow/pre_cts.tcl``), so its tree starts where its registers are. The tree builder puts a gated tree's root
-buffer at the middle of the registers. Where they lie on both sides of a macro row, that point is inside the
-row, and the legalizer moves the buffer out of it, up to 380 um from its gate. After the tree is built
-(``flow/post_cts.tcl``), every root buffer more than 50 um from its gate is moved back beside it, so the long
-wire is driven by an ``sg13g2_buf_16`` and not by the gate.
+(``flow/pre_cts.tcl``), so its tree starts where its registers are. After the tree is built
+(``flow/post_cts.tcl``), every gated tree's root buffer more than 50 um from its gate is moved back beside it,
+because the legalizer pushes a root that falls inside a macro row up to 380 um away.
 
-The tree builder balances each clock gate as one sink. The registers hung straight on the root tree's leaves,
-and those behind small or nearby gates, therefore arrive up to 0.6 ns before those behind the large gated
-trees. After the tree is built, ``flow/clock_balance.tcl`` takes the mean slow-corner arrival of the registers on
-each leaf net, and puts one ``sg13g2_buf_4`` for each 0.1 ns that a leaf falls short of the median leaf ahead of
-its registers. In run4 that is 470 buffers on 272 of the 915 ``core_clk`` leaf nets, and none on ``apb_clk``
-(FLW-0962). The latest registers remain those of the sub-look operand gate, whose net spans both lanes, 530 um
-apart. The trials behind this step are recorded in ``runs/tree_trials.rst``.
+The tree builder makes every buffer an ``sg13g2_buf_16``, which in release 1.0 took 17.3 mW of the block's
+55.7 mW. ``flow/clock_tree.tcl`` therefore resizes each tree buffer, deepest first, to the smallest drive whose
+loads keep their slew at the slow corner: ``sg13g2_buf_4`` or ``sg13g2_buf_8`` at 0.10 ns for the leaves that
+drive register clock pins, and ``sg13g2_buf_8`` or ``sg13g2_buf_16`` at 0.08 ns for the branches. The registers'
+clock-pin power is flat up to about 0.3 ns of input slew at the typical corner, and sign-off allows 150 ps
+there. Smaller cells on the branches made each gated subtree's arrivals follow its wire lengths
+(``runs/tree_trials_1_1.rst``).
 
-.. list-table:: ``core_clk`` arrival at the registers, run4's hand-off views (``make clock-report``)
+The tree builder balances each gate as one sink with latency buffers of its own, on its delay model. Those
+buffers are removed. The tree is then balanced from the registers up on measured arrivals at the slow corner:
+below every tree cell, each branch (a buffer, a gate, or the registers on the cell's own net) is brought to its
+latest sibling's mean arrival by a chain of ``sg13g2_buf_2`` at the branch's input, one for each 0.13 ns short.
+Each subtree is balanced before its parent compares it with its siblings, so the delay goes in once, at the
+highest point that covers the imbalance, which is above the gate wherever a gated subtree is early as a whole.
+Three passes settle the chains, and a leaf driver that still ends more than 35 ps from the clock's mean goes one
+size down or up. Routing moves the branches again, so the ECO repeats the balancing on the extracted arrivals
+(``flow/clock_branches.tcl``).
+
+.. list-table:: Clock arrival at the registers on the hand-off views (``make clock-report``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 32 32
 
    * - Figure
-     - Slow
-     - Fast
-   * - Earliest, mean, latest
-     - 2.416, 2.580, 3.092 ns
-     - 1.066, 1.138, 1.413 ns
-   * - Skew
-     - 0.676 ns
-     - 0.347 ns
+     - run6, slow and fast
+     - run4, slow and fast
+   * - ``core_clk`` earliest, mean, latest
+     - 3.128, 3.248, 3.612 and 1.317, 1.366, 1.557 ns
+     - 2.416, 2.580, 3.092 and 1.066, 1.138, 1.413 ns
+   * - ``core_clk`` skew
+     - 0.484 and 0.240 ns
+     - 0.676 and 0.347 ns
    * - ``apb_clk`` earliest, mean, latest
-     - 0.916, 0.970, 1.016 ns
-     - 0.395, 0.419, 0.439 ns
+     - 0.948, 0.982, 1.040 and 0.391, 0.404, 0.434 ns
+     - 0.916, 0.970, 1.016 and 0.395, 0.419, 0.439 ns
+
+The tree builder's subtrees and the balancing give 0.221 ns of skew at the slow corner after the tree,
+on placement parasitics. The routed wires add most of the rest: a long clock wire driven by an
+``sg13g2_buf_8`` follows its routed length more closely than one driven by an ``sg13g2_buf_16``, and the latest
+registers are those of the feedback multiplier's tree gate, whose 128 registers span 573 by 707 um. Balancing
+again in the ECO on the extracted wires was tried and left out (``runs/tree_trials_1_1.rst``).
 
 The macros take their clock from a branch of their own (DR-11). Before the tree is built
 (``flow/pre_cts.tcl``), their clock pins leave the register net. Afterwards (``flow/macro_clock.tcl``), an
@@ -1026,47 +1040,34 @@ corner and 0.48 ns at the fast corner on ``A_DIN`` and ``A_BM``, and a register 
 and a short wire after its own edge. The aim is an advance of 0.85 ns slow and 0.35 ns fast, and hold repair
 covers the rest.
 
-.. list-table:: Macro clock of run4: after repair (``4_1_cts.log``, FLW-0941) and on the hand-off layout (``make clock-report``)
+.. list-table:: Macro clock on the hand-off views (``make clock-report``)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
    * - Figure
-     - Flow, slow
-     - Flow, fast
-     - Hand-off, slow and fast
+     - run6, slow and fast
+     - run4, slow and fast
    * - Macro hold on ``A_DIN``, ``A_BM`` (macro Liberty)
-     - 1.05 to 1.14 ns
-     - 0.41 to 0.48 ns
-     -
+     - 1.05 to 1.14 and 0.41 to 0.48 ns
+     - the same
    * - Advance aimed for
-     - 0.85 ns
-     - 0.35 ns
-     -
-   * - Mean register clock arrival
-     - 2.640 ns
-     - 1.249 ns
-     - 2.580 and 1.138 ns
-   * - Macro clock arrival
-     - 0.812 to 1.162 ns
-     - 0.376 to 0.557 ns
-     -
+     - 0.85 and 0.35 ns
+     - the same
    * - Advance
-     - 1.479 to 1.828 ns
-     - 0.692 to 0.873 ns
+     - 2.080 to 2.531 and 0.841 to 1.070 ns
      - 1.369 to 1.821 and 0.621 to 0.821 ns
    * - Worst hold slack at a macro input
-     - 0.79 ns
-     - 0.43 ns
+     - 1.562 and 0.664 ns
      - 0.568 and 0.306 ns
 
-The flow's figures rest on placement parasitics, and the hand-off figures on the extracted parasitics of the
-views. The same advance is taken from the setup of the paths into the macros and given to the read path. After
-repair the worst setup slack over all paths is 0.13 ns and the worst hold slack 0.11 ns in the flow's mode
-(run4, ``4_1_cts.log``). Repair inserted 1,470 hold buffers for 1,585 endpoints (RSZ-0046, RSZ-0032). Most of
-them serve the 0.15 ns hold margin (``HOLD_SLACK_MARGIN``) on scan-chain hops at the fast corner, where the
-next flip-flop's scan input is one wire from the previous output. Note that
-``4_cts_final.rpt`` is written before the constraints are read again and before repair, so its hold paths count
-the inputs from the ideal edge and are not the figures of the built tree.
+The same advance is taken from the setup of the paths into the macros and given to the read path. Hold repair
+works to ``HOLD_SLACK_MARGIN`` (0.11 ns) at both corners on placement parasitics. The margin is the largest
+loss of hold slack between that estimate and the routed extraction that run4's repaired endpoints showed at the
+fast corner: 0.103 ns on scan-chain hops and 0.089 ns on functional paths (``scripts/hold_margin.tcl``,
+``runs/excerpts/hold-margin.txt``). In run6 the tree stage inserted 607 hold buffers (run4: 1,470), and
+the hand-off netlist has 845 (run4: 1,784). Note that ``4_cts_final.rpt`` is written before the
+constraints are read again and before repair, so its hold paths count the inputs from the ideal edge and are
+not the figures of the built tree.
 
 Scan
 ----

@@ -154,6 +154,52 @@ t12 took t10 through detailed routing at the release 1.0 grid (8 threads). On ``
 parasitics (``flow/extract.tcl``, slow scale 1.12) the skew was 0.521 ns slow, from 2.624 to 3.146 ns. The
 subtrees moved by -0.14 to +0.05 ns against the tree stage, the splitter's and the sub-look buffer's earlier and
 the fit unit's later, and the two feedback multiplier gates, 573 by 707 um, spread over 0.29 ns. The placement
-estimate of a long clock wire driven by an ``sg13g2_buf_8`` is not close enough to the routed wire. The ECO
-therefore runs the branch balancing again on the extracted arrivals (``flow/clock_branches.tcl`` from
-``flow/eco.tcl``), and t13, the whole flow at the chosen settings and the new grid, is the run that tests it.
+estimate of a long clock wire driven by an ``sg13g2_buf_8`` is not close enough to the routed wire.
+
+The ECO was then tried as a second place to balance, on the extracted arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 12 22
+
+   * - Trial
+     - ECO
+     - Skew slow
+     - Skew fast
+     - Sign-off on its layout
+   * - t12
+     - branch balancing, two passes (116 buffers), release 1.0 grid
+     - 0.296 ns
+     - 0.132 ns
+     - not run
+   * - t13
+     - the same, new grid (99 buffers); routed base 0.490 and 0.228 ns
+     - 0.770 ns
+     - 0.348 ns
+     - hold -0.134 ns at 17 endpoints, setup -0.007 ns
+   * - t14a
+     - balancing capped at the 95th percentile of arrivals (55 buffers)
+     - 0.443 ns
+     - 0.217 ns
+     - setup -0.036 ns at one endpoint, the same macro output over its limit
+   * - t14b
+     - no balancing
+     - 0.484 ns
+     - 0.240 ns
+     - every slack item passed, one macro output 0.37 fF over its limit
+
+In t13 the ECO's buffers beside far registers made a few registers late, and the balancing raised every other
+branch after them, by 0.45 ns on the mean. The repair that followed timed the new clock nets on placement
+estimates, and once they were routed 17 hold endpoints missed at sign-off. The balancing was therefore left out
+of the ECO, and the hand-off skew is that of the routed tree (t14b). The capped balancing (t14a) gained 0.04 ns over t14b, still above the
+0.40 ns target, and finished after the clean run had started. The ECO buffers any macro output loaded past 95% of its 64 fF limit
+at the pin, for the net that t14b left 0.37 fF over.
+
+What limits the skew
+--------------------
+
+The registers of the feedback multiplier's tree gate, 128 of them over 573 by 707 um, are the latest on the
+routed tree, up to 3.60 ns against a mean of 3.24 ns in t13. That gate was neither split nor placed together,
+and splitting it would change the netlist. The tree-stage figure of 0.221 ns (t13) grows to about 0.49 ns on the
+routed wires, which is more than the 0.165 ns allowed for, because the smaller buffers follow the routed wire
+lengths more closely than the ``sg13g2_buf_16`` tree of release 1.0.
