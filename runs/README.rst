@@ -82,10 +82,36 @@ flow's own reports unless the column says sign-off.
      - 0 (sign-off, drc)
      - 58% final
 
-``run3`` and ``run4`` extracted are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
+   * - ``t4`` to ``t11``
+     - clock tree (``tree_trials_1_1.rst``)
+     - +0.04 ns after the tree (t9 to t11), -0.102 ns at global route (t9)
+     - not reached
+     - +0.11 ns after the tree
+     - none (21.57%, t9)
+     - not reached
+     - not recorded
+   * - ``t12`` to ``t15``
+     - GDS and ECO, sign-off on t13 and t15 (``tree_trials_1_1.rst``)
+     - -0.378 ns extracted (t13), +0.150 ns sign-off (t15)
+     - -1.587 ns extracted (t13)
+     - -0.134 ns sign-off (t13), +0.062 ns sign-off (t15)
+     - none (25.79%, t13)
+     - 0 (sign-off, drc, t13 and t15)
+     - not recorded
+   * - ``run6``
+     - ``make signoff`` from a clean checkout, ``SIGNOFF PASS``
+     - -0.378 ns extracted, +0.150 ns sign-off after the ECO
+     - -1.587 ns extracted
+     - +0.062 ns sign-off
+     - none (25.79%)
+     - 0 (sign-off, drc)
+     - 669,539 um2 of cells (sign-off)
+
+``run3``, ``run4`` and ``run6`` extracted are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
-The layout picture ``layout.png`` is generated from the released GDS (run4 with its ECO) by::
+The layout picture ``layout.png`` is generated from the released GDS (run4 with its ECO), and
+``layout_run6.png`` in the same way from run6's GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
        -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900
@@ -111,4 +137,10 @@ File                                 Copied from
 ``check-floorplan.txt``              the step ``check-floorplan`` on ``3_5_place_dp.odb``
 ``ir-feed.txt``                      ``scripts/ir_feed.tcl`` on run4's views, as ``make ir-feed`` runs it
 ``clock-tree-trials.txt``            ``make clock-sinks`` and ``scripts/hold_endpoints.tcl`` on the tree trials
+``hold-margin.txt``                  ``scripts/hold_margin.tcl`` on run4's placed and routed databases
+``power-groups-run4.txt``            ``scripts/power_groups.py`` on run4's sign-off power run
+``power-groups-run6.txt``            ``scripts/power_groups.py`` on run6's sign-off power run against run4's
+``make-signoff-summary-run6.txt``    run6's ``build/signoff-steps/summary.txt`` and the step ``signoff``'s last line
+``clock-report-run6.txt``            run6's step ``clock-report``: the macro clock lines and the figures
+``ir-feed-run6.txt``                 ``make ir-feed IR_ACTIVITY=default`` on run6's views, strap drop added
 ==================================== ==========================================================================

@@ -12,13 +12,49 @@ and about 30,600 logic cells.
 `runs/layout.png` is the released GDS (run4 with its ECO), drawn by `scripts/layout_picture.py` (command in
 `runs/README.rst`).
 
+## Release 1.1
+
+Release 1.1 rebuilds the clock tree and the power grid of release 1.0 by design. The function, ports, pin
+order, outline, macro placement, constraints and bench are those of release 1.0, and the RTL differs only in
+the sub-look correlator's operand gate, now one gate per lane. Run6 is its clean run: one `make signoff` from a
+clean checkout of commit 4efc039, with `build/` linked to an empty folder and 8 threads, and
+`SIGNOFF_ARGS=--record` because the figures moved. It gave `SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record`, and every project step passed. The record is
+`runs/run6.rst` and the tree trials are in `runs/tree_trials_1_1.rst`.
+
+Release 1.1 is not cut. Run6 meets the locked power goal, the IR targets at both activities, the macro advance
+and every target of release 1.0, and its fast-corner skew meets its target, but `core_clk` still spreads over
+0.484 ns at the slow corner against 0.40 ns, and a release allows nothing open. Release 1.0 remains the
+released block. Two clean builds of commit 4efc039 at 8 threads gave byte-identical databases from synthesis to
+the hand-off layout, apart from the global-route database's internal diode ids (`runs/run6.rst`).
+
+| Figure | Target of release 1.1 | run6 | run4 (release 1.0) | Source |
+|---|---|---|---|---|
+| power at the workload, typical corner | at most 47.0 mW (locked goal) | 45.625 mW | 55.727 mW | `signoff`, power and goals |
+| `core_clk` skew on the hand-off views, slow / fast | at most 0.40 / 0.25 ns | 0.484 / 0.240 ns | 0.676 / 0.347 ns | `clock-report` step |
+| `core_clk` skew after the tree, slow | at most 0.235 ns | 0.221 ns | 0.511 ns | `make clock-sinks` on `4_1_cts.odb` |
+| static IR, flow's default activity, VDD / VSS | under 2% | 0.53% / 0.43% | 2.12% / 3.55% | `6_report.log` of the ECO |
+| static IR, workload, VDD / VSS | under 2% | 0.05% / 0.06% | 0.19% / 0.17% | `signoff`, ir |
+| macro clock advance, slow / fast | at least 0.85 / 0.35 ns | 2.08 / 0.84 ns minimum | 1.37 / 0.62 ns minimum | `clock-report` step |
+| setup and hold, both modes, every corner | at or above zero | +0.150 / +0.062 ns | +0.144 / +0.079 ns | `signoff`, slack |
+| global route, DRC | no overflow, 0 | none (25.79% of tracks), 0 | none, 0 | `5_1_grt.log`, `signoff` drc |
+
+Every target of release 1.0 below still holds in run6 unless the open items say otherwise.
+
+Open items of release 1.1 (rows of `tb/pending`):
+
+- `dce:clock-skew-slow`: 0.484 ns at the slow corner on the hand-off views against 0.40 ns (0.221 ns after the
+  tree). The routed wires of the smaller buffers move the branches apart, and the feedback multiplier's tree
+  gate, 128 registers over 573 by 707 um, was neither split nor placed together. Balancing again in the ECO
+  was tried and either raised the skew or cost setup and hold at sign-off (`runs/tree_trials_1_1.rst`).
+- The open items of release 1.0 below still stand.
+
 ## Release 1.0
 
 The release is signed off by run4: one `make signoff` from a clean checkout of commit 73f9e88, with `build/`
 linked to an empty folder and 8 threads. It gave `SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels,
 record` (record because the run wrote `runs/signoff.csv` with `--record`), and every project step in it passed.
 `signoff run signoff/dce.toml --release` on the same layout gave `SIGNOFF PASS dce: 32 passed; not applicable:
-rebuilt, levels`. The release commit has the same RTL, bench, constraints, flow scripts and configuration as
+rebuilt, levels`. The release commit, 67fd516, has the same RTL, bench, constraints, flow scripts and configuration as
 73f9e88. The record is `runs/run4.rst`, and the release notes are `doc/release_notes.rst`.
 
 | Target | Measured in run4 | Source |
@@ -63,7 +99,8 @@ Open items:
 with and without supplies, SPEF of each corner, Liberty models of `func` and `scan_shift` at each corner, SDC
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
-release are those of run4 (manifest of commit 73f9e88, database sha256 f3ecc7b6...). `doc/integration.rst`
+release are those of run4 (manifest of commit 73f9e88, database sha256 f3ecc7b6...). Run6's views, of the release 1.1
+candidate, come from the database with sha256 970b4964... (manifest of commit 4efc039). `doc/integration.rst`
 says how the chip uses them.
 
 ## Layout of the repository
@@ -105,4 +142,6 @@ a link to a cache folder.
 
 The RTL is frozen at commit 1407f1c. The outline was derived from that netlist at 52% starting utilization
 (see `doc/specification.rst`, Floorplan). A later RTL change needs a reason from a report, a review or a failing
-test.
+test. The one change since, at commit 3fa3b2f, splits the sub-look correlator's operand gate into one
+gate per lane, because the clock-sink report showed the shared gate's registers on both lanes, 530 um apart,
+arriving latest (2.78 to 2.94 ns against a mean of 2.48 ns).
