@@ -238,7 +238,7 @@ and run on the design, and the specification now states the outcome.
        record. The sub-look operand gate is split per lane in the RTL.
      - tree trials t4 to t13 (``runs/tree_trials_1_1.rst``) with the clock-sink report by gate, the hand-off
        clock report
-     - passed at the tree stage (run6: 0.221 ns slow); the slow target on the views is open (``tb/pending``)
+     - passed at the tree stage (run6: 0.221 ns slow); the slow target on the views is open (README, open items)
    * - DR-25
      - moderate
      - A tree judged at the tree stage misses what routing, extraction and the ECO add. Run4's tree measured
@@ -246,7 +246,7 @@ and run on the design, and the specification now states the outcome.
      - The tree-stage aim is 0.235 ns slow. The chosen tree is taken through routing and extraction before the
        clean run, and the ECO balances the branches again on the extracted wires.
      - trials t12 and t13, the clean run's clock report
-     - run: t12 and t13 routed before run6; open, 0.484 ns slow on run6's views (``tb/pending``)
+     - run: t12 and t13 routed before run6; open, 0.484 ns slow on run6's views (README, open items)
    * - DR-26
      - moderate
      - Hold cells do not follow skew (1,440 at 0.798 ns, 1,470 at 0.511 ns), so the 0.15 ns margin, not the

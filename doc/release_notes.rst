@@ -136,7 +136,7 @@ Open items of release 1.1
    * - Item
      - Figure and reason
    * - Clock skew at the slow corner
-     - 0.484 ns on the views against 0.40 ns (``tb/pending``). 0.221 ns after the tree, but the routed wires of
+     - 0.484 ns on the views against 0.40 ns, a target that ``signoff`` does not check. 0.221 ns after the tree, but the routed wires of
        the smaller buffers move the branches apart, and the feedback multiplier's tree gate (128 registers over
        573 by 707 um) was neither split nor placed together. Balancing again in the ECO raised the skew or cost
        setup and hold at sign-off (``runs/tree_trials_1_1.rst``).

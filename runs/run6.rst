@@ -165,7 +165,7 @@ buffers, not registers. Sized to their loads, the branches take ``sg13g2_buf_8``
 ``sg13g2_buf_4``, and the tree's power falls by about half. The tree builder's latency buffers and release 1.0's
 leaf padding are replaced by chains at branch inputs, placed from the registers up on measured arrivals. After
 the tree the skew is 0.221 ns slow, but the routed wires bring it back to 0.484 ns, so the slow target is missed
-(``tb/pending``). The grid's Metal4 and Metal5 straps take the flow's default-activity drop from 3.55% to under
+(README, open items). The grid's Metal4 and Metal5 straps take the flow's default-activity drop from 3.55% to under
 0.6%, and the hold margin measured on run4's routed base, with the tighter tree, takes the hold cells from 1,784
 to 845.
 

@@ -40,9 +40,10 @@ the hand-off layout, apart from the global-route database's internal diode ids (
 
 Every target of release 1.0 below still holds in run6 unless the open items say otherwise.
 
-Open items of release 1.1 (rows of `tb/pending`):
+Open items of release 1.1. `signoff` takes pending rows only under its own checks, and its clock check has
+no skew bar, so the skew target is held here and in the release notes rather than in `tb/pending`:
 
-- `dce:clock-skew-slow`: 0.484 ns at the slow corner on the hand-off views against 0.40 ns (0.221 ns after the
+- Clock skew at the slow corner: 0.484 ns on the hand-off views against 0.40 ns (0.221 ns after the
   tree). The routed wires of the smaller buffers move the branches apart, and the feedback multiplier's tree
   gate, 128 registers over 573 by 707 um, was neither split nor placed together. Balancing again in the ECO
   was tried and either raised the skew or cost setup and hold at sign-off (`runs/tree_trials_1_1.rst`).
