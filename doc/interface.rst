@@ -125,6 +125,8 @@ Offset     Register          Access   Reset       Fields
 0x020      STATUS            R, W1C   0x00000000  see below
 0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH as held by the core
 0x028      ID                R        0x0DCE0001  block identifier
+0x030      MEMORY_TEST       RW       0x00000000  bit 0 START (reads 0), bit 1 SELF_TEST
+0x034      MEMORY_RESULT     R        0x00000000  see below
 ========== ================= ======== =========== ===========================================================
 
 STATUS fields:
@@ -145,8 +147,8 @@ the bit stays set. FIT_VALID, WEIGHTED_BLOCKS and FRAME_COUNT change when a fram
 reach STATUS a few ``pclk`` cycles later.
 
 An access gets ``pslverr`` = 1 and has no effect when it is a read or write of an offset not in the table, a
-write to APPLIED or ID, or a write to BLOCK_LENGTH of a value that is not a power of two from 16 to 1,024. An
-erroneous read returns 0.
+write to APPLIED, ID or MEMORY_RESULT, a write to BLOCK_LENGTH of a value that is not a power of two from 16 to
+1,024, or a write that the memory test refuses (below). An erroneous read returns 0.
 
 Accesses
 ~~~~~~~~
@@ -169,6 +171,76 @@ that carries it is acknowledged. The transfers that follow a reset do not raise 
 Status goes the other way over a second handshake. The core collects its events (overrun, TLAST error, frame
 sent) while a transfer is in progress, and sends them with its applied ENABLE and BLOCK_LENGTH in the next.
 Events are never lost and never counted twice.
+
+Memory test
+-----------
+
+The block tests its six macros with March C- on two backgrounds, through their functional inputs, in 20,483
+``clk`` cycles (:doc:`specification`, Memory test). The test is started by a write to MEMORY_TEST with START = 1
+while ENABLE is 0, and its result is read from MEMORY_RESULT.
+
+MEMORY_TEST fields:
+
+======== ================ ====== ==========================================================================
+Bits     Field            Access Meaning
+======== ================ ====== ==========================================================================
+0        START            W      1 starts a test; reads 0
+1        SELF_TEST        RW     every expected word is inverted, so every macro must fail; reads the value
+                                 of the last accepted start
+======== ================ ====== ==========================================================================
+
+A write with START = 0 has no effect and no error. A write with START = 1 is accepted when ENABLE is 0 and
+STATE is not RUNNING. Otherwise it gets ``pslverr`` and has no effect, SELF_TEST included.
+
+MEMORY_RESULT fields:
+
+======== ================ ======================================================================================
+Bits     Field            Meaning
+======== ================ ======================================================================================
+2:0      STATE            0 NONE: no test since the APB reset; 1 RUNNING: a start was accepted and its result has
+                          not arrived; 2 DONE; 3 ABORTED: the core was reset during the test; 4 NOT_STARTED: the
+                          test could not begin within its bound
+13:8     FAIL             one flag a macro: bit 8 ``u_fb_bank0``, 9 ``u_fb_bank1``, 10 ``u_sl_bank0``, 11
+                          ``u_sl_bank1``, 12 ``u_acc_ping``, 13 ``u_acc_pong``
+31:16    CYCLES           ``clk`` cycles of the last test, 20,483 when it ran
+======== ================ ======================================================================================
+
+An accepted start sets STATE to RUNNING and FAIL and CYCLES to 0. DONE brings FAIL and CYCLES. ABORTED and
+NOT_STARTED leave them at 0. The fields then hold until the next accepted start or APB reset.
+
+Normal use is: write ENABLE = 0, write MEMORY_TEST = 1 (or 3 for the self-test), poll MEMORY_RESULT until STATE
+is not RUNNING, then write the configuration and ENABLE = 1. A test that passes reads STATE = DONE, FAIL = 0 and
+CYCLES = 20,483. From the accepted start to DONE takes the 20,483 cycles of the test plus at least 64 ``clk``
+cycles of waiting and a few cycles of each clock for the two crossings, about 180 us.
+
+During the test, from the accepted start until its result reaches MEMORY_RESULT:
+
+- A write of CONTROL with ENABLE = 1 gets ``pslverr`` and has no effect. Every other register can be written,
+  and the values reach the core as usual.
+- ``s_axis_tready`` stays high. Beats are accepted and discarded, and a line in progress at the start is cut
+  there. No frame is sent and no TLAST error is reported.
+- The start and the end of a test each start a configuration transfer, which raises CONFIG_PENDING as a
+  configuration write does.
+
+The test does not begin while a unit still uses the memories: it waits for a frame in progress to be worked out
+and sent. If it has not begun 32,768 ``clk`` cycles after the start reached the core, it ends as NOT_STARTED
+without touching the memories. This happens when ``m_axis_tready`` is held low with a frame waiting. The frame
+is then sent whole once ``m_axis_tready`` rises.
+
+After a test the memories hold test data, and the core behaves as after its own reset: ENABLE = 1 discards beats
+up to and including the next TLAST, the following line is a first line, and accumulation starts with the line
+after that. Estimates after a test equal those after a core reset.
+
+Resets during a test:
+
+======================== ======================================================================================
+Event                    Behaviour
+======================== ======================================================================================
+Core reset               The test stops at once and sends no result. STATE becomes ABORTED when the register
+                         file sees the core in reset. After the reset the core behaves as after any core reset.
+APB reset                MEMORY_TEST and MEMORY_RESULT return to 0 with the other registers. The test stops when
+                         the reset configuration reaches the core, and sends no result.
+======================== ======================================================================================
 
 Resets
 ------
@@ -212,5 +284,10 @@ Where requests meet
   its last beat. If the previous frame's last beat has not been accepted by then, the finished block is
   discarded (overrun). A block that ends in the same cycle as the previous frame's last beat is accepted is
   not discarded.
+- Start of a memory test while ENABLE is 1 or STATE is RUNNING. The write gets ``pslverr`` and is ignored.
+- ENABLE = 1 while a test is running. The write gets ``pslverr`` and is ignored. ENABLE = 1 written after the
+  result has arrived is accepted.
+- Start in the middle of a line, or just after a block's last beat. The line is cut at once. A block that has
+  ended is worked out and its frame is sent before the test begins, so the start waits for the frame.
 - Reset of one domain during a handshake. The transfer in progress is abandoned, and the reset rules above then
   give the outcome.

@@ -297,6 +297,154 @@ restoring divider, and writes the three coefficient beats into words 1, 5 and 9.
 words ``4j`` (``j`` = 0 to 63) and then words 1, 5 and 9. The work takes under 20,000 cycles, well within the
 32,768 cycles of the shortest block (16 pulses).
 
+Memory test
+-----------
+
+The block tests its six macros itself, through their functional inputs and at the core clock. The test is
+started and read over APB (:doc:`interface`, Memory test) and gives a result for each macro. A production tester
+reaches it through the chip's test access port, and the system in orbit through its APB master.
+
+Test path
+~~~~~~~~~
+
+The macros' own BIST port is not used. It stays tied off in the wrappers (``A_BIST_EN`` and ``A_BIST_CLK`` low),
+because a test through it would pass with an open functional input pin, and scan cannot see the macros' inputs.
+The test drives the functional pins instead, through a 2:1 selection where the functional logic already selects
+the macro requests: in each line buffer after its read and write address selection, and in the azimuth
+accumulator's bank select. ``A_BM`` follows the selected write enable, as it follows the functional one, so an
+open ``A_BM`` pin leaves its bit unwritten and the test sees it. The selection adds no load to ``A_DOUT``.
+
+.. list-table:: Memories under test
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Memory
+     - Words
+     - Macros and address
+   * - full-band line
+     - 1,024
+     - ``u_fb_bank0`` and ``u_fb_bank1``, address bit 9 selects the bank, bits 8:0 the word
+   * - sub-look line
+     - 1,024
+     - ``u_sl_bank0`` and ``u_sl_bank1``, the same
+   * - azimuth sums
+     - 512
+     - ``u_acc_ping`` and ``u_acc_pong``, address bit 8 selects the bank, bits 7:0 the word
+
+The controller ``memory_bist`` runs the three memories in step from one 10-bit address. The azimuth sums take
+part only at addresses 0 to 511 and are idle, with every enable low, at 512 to 1,023. The address, enables and the
+two data bits of each memory come from registers beside its selection, which the controller loads one cycle
+ahead. Every even data bit of a written word takes one of the two data bits and every odd bit the other.
+
+Each read is checked in the register that captures the macro output in function: the previous-word register of
+the line buffer and the azimuth accumulator's word register. During the test the controller drives only the
+bank select and the capture enable of these registers, through the macro requests. A mismatch sets the fail flag
+of the macro that was read. Each flag stays set to the end of the test.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- on two data backgrounds. With ``D`` the background and ``~D`` its complement, one pass is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Element
+     - Order
+     - Operations on each word
+     - Cycles
+   * - M0
+     - up
+     - write ``D``
+     - 1,024
+   * - M1
+     - up
+     - read ``D``, write ``~D``
+     - 2,048
+   * - M2
+     - up
+     - read ``~D``, write ``D``
+     - 2,048
+   * - M3
+     - down
+     - read ``D``, write ``~D``
+     - 2,048
+   * - M4
+     - down
+     - read ``~D``, write ``D``
+     - 2,048
+   * - M5
+     - up
+     - read ``D``
+     - 1,024
+
+Up runs from address 0 to 1,023 and down from 1,023 to 0. Each operation takes one cycle and the elements
+follow each other without a gap. The first pass uses ``D`` = 0x0000000000000000 and the second ``D`` =
+0x5555555555555555 (bit ``i`` is 1 for even ``i``), which follows the first at once. That makes 2 x 10 x 1,024 =
+20,480 operations.
+
+Operation ``n`` (0 to 20,479) is issued by the controller in test cycle ``n``. It is in the registers beside the
+selection in cycle ``n + 1`` and reaches the macro at the end of that cycle. A read's word is in its capture
+register in cycle ``n + 3``, where it is compared, and the mismatch is registered at the end of that cycle. The
+last read is compared in cycle 20,482, so a test takes exactly 20,483 core clock cycles, 178.1 us at 115 MHz.
+``CYCLES`` counts them, from the first operation to the last compare.
+
+With ``SELF_TEST`` set in the start, every expected word is inverted. A sound controller and sound memories then
+report all six macros as failing, which checks the comparators and the flags.
+
+Coverage
+~~~~~~~~
+
+The test detects, in every word of every macro:
+
+- stuck-at faults and transition faults in both directions on every bit,
+- address decoder faults: no word, two words or the wrong word at an address, including an open or stuck
+  ``A_ADDR`` pin,
+- inversion, idempotent and state coupling faults between any two words, at the same bit,
+- the same coupling faults between adjacent bits of one word, because the second background holds them at
+  opposite values,
+- an open ``A_DIN``, ``A_BM``, ``A_WEN`` or ``A_REN`` pin, seen as a stuck or unwritten bit or word.
+
+It does not detect coupling between two bits of one word that both backgrounds hold equal, such as bits 0
+and 2 (992 of the 2,016 bit pairs of a word), data retention faults, neighbourhood pattern sensitive faults,
+or faults that appear only at another voltage, temperature or clock. ``A_DLY`` and the BIST port are not tested.
+
+Starting and ending
+~~~~~~~~~~~~~~~~~~~
+
+A start is written to ``MEMORY_TEST`` and reaches the core with the configuration, over the configuration
+crossing. The result returns with the status, over the status crossing. From the moment the core sees the
+request:
+
+1. The sample input discards every beat, as after a core reset. A line in progress stops at once and stops
+   using the line buffers. ``s_axis_tready`` stays high.
+2. The controller waits until the sample path has drained and the units that use the memories are idle: no
+   record in the azimuth accumulator and no bank owned by the phase unit, the fit unit or the estimate output.
+   The wait is at least 64 cycles, which covers the sample path's pipeline and the sub-look flush. The control
+   state of the sample path (line marks and valid flags) is then cleared, so that a line cut in the middle leaves
+   nothing behind.
+3. The test runs for 20,483 cycles, owning every macro input through the selection.
+4. The result (six flags and the cycle count) is sent to the register file. The controller releases the macros
+   once the register file has withdrawn the request, which travels back with the configuration.
+
+A test that has not begun 32,768 cycles after the request reached the core ends as not started, without
+touching the memories. That happens when a frame is held at ``m_axis`` by ``m_axis_tready`` low, because the
+estimate output keeps its bank until the frame's last beat is accepted. The bound is longer than the 20,000
+cycles a frame takes after its block ends.
+
+After a test the memories hold test data. The core then behaves as after its own reset: ``ENABLE`` 1 discards
+beats up to the next TLAST, the following line is a first line, and accumulation starts with the line after
+it, writing its sums without reading. No test data reaches an estimate.
+
+A core reset during the test stops it at once, and may cut a memory access, which does no harm because the
+memories then hold only test data. An APB reset stops the test when the reset configuration reaches the core,
+within about ten cycles of each clock after ``presetn`` rises. In both cases no result is sent.
+
+Outside a test, the controller's registers and the registers beside the selections have their clocks gated
+off, hold their reset values, and drive every test enable low. An RTL assertion in each selection checks that
+the test's enables are low whenever the test does not own the macros.
+
 Memories
 --------
 
@@ -309,7 +457,7 @@ Instance                       Macro                           Contents
 ============================== =============================== ======================================
 
 Every macro sits behind a wrapper (``sram_512x64``, ``sram_256x64``) with ``A_DLY`` tied high, the BIST inputs
-low and ``A_BM`` following the write enable. The 1024x64 macro is withdrawn and is not used.
+low and ``A_BM`` following the write enable, which is the memory test's while the test owns the macro. The 1024x64 macro is withdrawn and is not used.
 
 Clocks and resets
 -----------------
