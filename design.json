@@ -23,6 +23,7 @@
     "rtl/phase_unit.sv",
     "rtl/fit_unit.sv",
     "rtl/estimate_output.sv",
+    "rtl/memory_bist.sv",
     "rtl/dce.sv"
   ],
   "inc": [],

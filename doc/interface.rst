@@ -219,8 +219,9 @@ During the test, from the accepted start until its result reaches MEMORY_RESULT:
   and the values reach the core as usual.
 - ``s_axis_tready`` stays high. Beats are accepted and discarded, and a line in progress at the start is cut
   there. No frame is sent and no TLAST error is reported.
-- The start and the end of a test each start a configuration transfer, which raises CONFIG_PENDING as a
-  configuration write does.
+- The start and the end of a test that gives DONE or NOT_STARTED each start a configuration transfer, which
+  raises CONFIG_PENDING as a configuration write does. ABORTED starts none, because the core receives a full
+  copy after its reset anyway.
 
 The test does not begin while a unit still uses the memories: it waits for a frame in progress to be worked out
 and sent. If it has not begun 32,768 ``clk`` cycles after the start reached the core, it ends as NOT_STARTED
@@ -237,9 +238,11 @@ Resets during a test:
 Event                    Behaviour
 ======================== ======================================================================================
 Core reset               The test stops at once and sends no result. STATE becomes ABORTED when the register
-                         file sees the core in reset. After the reset the core behaves as after any core reset.
-APB reset                MEMORY_TEST and MEMORY_RESULT return to 0 with the other registers. The test stops when
-                         the reset configuration reaches the core, and sends no result.
+                         file sees the core in reset, and a start accepted while the core is in reset becomes
+                         ABORTED at once. After the reset the core behaves as after any core reset.
+APB reset                MEMORY_TEST and MEMORY_RESULT return to 0 with the other registers. The test stops
+                         within a few ``clk`` cycles of ``presetn`` falling, once the core sees the APB side in
+                         reset, and sends no result. A start after the reset begins a new test.
 ======================== ======================================================================================
 
 Resets

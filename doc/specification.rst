@@ -417,8 +417,9 @@ A start is written to ``MEMORY_TEST`` and reaches the core with the configuratio
 crossing. The result returns with the status, over the status crossing. From the moment the core sees the
 request:
 
-1. The sample input discards every beat, as after a core reset. A line in progress stops at once and stops
-   using the line buffers. ``s_axis_tready`` stays high.
+1. The sample input discards every beat, as after a core reset. A line in progress stops at once, and its
+   last few line-buffer accesses leave the sample path's pipeline within five cycles. ``s_axis_tready`` stays
+   high.
 2. The controller waits until the sample path has drained and the units that use the memories are idle: no
    record in the azimuth accumulator and no bank owned by the phase unit, the fit unit or the estimate output.
    The wait is at least 64 cycles, which covers the sample path's pipeline and the sub-look flush. The control
@@ -438,8 +439,11 @@ beats up to the next TLAST, the following line is a first line, and accumulation
 it, writing its sums without reading. No test data reaches an estimate.
 
 A core reset during the test stops it at once, and may cut a memory access, which does no harm because the
-memories then hold only test data. An APB reset stops the test when the reset configuration reaches the core,
-within about ten cycles of each clock after ``presetn`` rises. In both cases no result is sent.
+memories then hold only test data. An APB reset stops the test as soon as the core sees the APB side in reset,
+through the status crossing's reset synchronizer. In both cases no result is sent. Each accepted start also
+flips a bit that travels with the request, so that a result and a new start merged into one transfer still
+begin a new test, and the register file takes a result only after the transfer that carried its start has
+completed, so that no result of an earlier test closes a later one.
 
 Outside a test, the controller's registers and the registers beside the selections have their clocks gated
 off, hold their reset values, and drive every test enable low. An RTL assertion in each selection checks that

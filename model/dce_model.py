@@ -43,6 +43,8 @@ DET_THRESHOLD = 0x010
 STATUS = 0x020
 APPLIED = 0x024
 ID = 0x028
+MEMORY_TEST = 0x030
+MEMORY_RESULT = 0x034
 
 # event kinds
 APB_WRITE = 1
@@ -393,6 +395,7 @@ class Registers:
     fit_valid: int = 0
     weighted_blocks: int = 0
     frame_count: int = 0
+    self_test: int = 0
 
     def reset(self):
         self.__init__()
@@ -414,6 +417,12 @@ class Registers:
             self.det_threshold = value
         elif offset == STATUS:
             self.sticky &= ~value & (STATUS_OVERRUN | STATUS_TLAST_ERROR)
+        elif offset == MEMORY_TEST:
+            # the scenes start no memory test, so only the refusal of a start while enabled is modelled
+            if value & 1:
+                if self.enable:
+                    return True
+                self.self_test = (value >> 1) & 1
         else:
             return True
         return False

@@ -342,7 +342,12 @@ def test_register_writes():
     assert registers.write(model.BLOCK_LENGTH, 8)
     assert registers.block_length == 1024
     assert not registers.write(model.BLOCK_LENGTH, 32)
-    assert registers.write(model.ID, 0) and registers.write(0x030, 1)
+    assert registers.write(model.ID, 0) and registers.write(0x038, 1)
+    assert registers.write(model.MEMORY_RESULT, 0)
+    assert not registers.write(model.MEMORY_TEST, 3) and registers.self_test == 1
+    registers.write(model.CONTROL, 1)
+    assert registers.write(model.MEMORY_TEST, 1) and registers.self_test == 1
+    assert not registers.write(model.MEMORY_TEST, 0)
     registers.sticky = 3
     registers.write(model.STATUS, 1)
     assert registers.sticky == 2

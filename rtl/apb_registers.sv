@@ -17,6 +17,8 @@ module apb_registers
   output logic        config_request,
   output dce_config_t config_data,
   input  logic        config_busy,
+  input  logic        config_load,
+  input  logic        core_ready,
 
   input  logic        status_valid,
   input  dce_status_t status_data
@@ -30,7 +32,15 @@ module apb_registers
   localparam logic [9:0] WORD_STATUS = 10'h008;
   localparam logic [9:0] WORD_APPLIED = 10'h009;
   localparam logic [9:0] WORD_ID = 10'h00A;
+  localparam logic [9:0] WORD_MEMORY_TEST = 10'h00C;
+  localparam logic [9:0] WORD_MEMORY_RESULT = 10'h00D;
   localparam logic [31:0] BLOCK_IDENTIFIER = 32'h0DCE_0001;
+
+  localparam logic [2:0] TEST_NONE = 3'd0;
+  localparam logic [2:0] TEST_RUNNING = 3'd1;
+  localparam logic [2:0] TEST_DONE = 3'd2;
+  localparam logic [2:0] TEST_ABORTED = 3'd3;
+  localparam logic [2:0] TEST_NOT_STARTED = 3'd4;
 
   logic [9:0]  word;
   logic        setup;
@@ -56,6 +66,18 @@ module apb_registers
   logic        applied_enable;
   logic [10:0] applied_length;
   logic        frame_event;
+  logic        test_request;
+  logic        test_self;
+  logic        test_toggle;
+  logic [2:0]  test_state;
+  logic [5:0]  test_fail;
+  logic [15:0] test_cycles;
+  logic        test_running;
+  logic        test_start;
+  logic        test_result;
+  logic        test_abort;
+  logic        start_loaded;
+  logic        start_delivered;
 
   logic        read_clk;
   logic        scale_clk;
@@ -63,13 +85,16 @@ module apb_registers
   logic        threshold_clk;
   logic        frame_clk;
   logic        applied_clk;
+  logic        result_clk;
 
   assign word = paddr[11:2];
 
   // first cycle of an access with pready low, normally the setup phase
   assign setup = psel & ~pready;
   assign write = psel & penable & pwrite & pready & ~pslverr;
-  assign config_write = write & (word <= WORD_DET_THRESHOLD);
+  assign test_start = write & (word == WORD_MEMORY_TEST) & pwdata[0];
+  assign config_write = write & ((word <= WORD_DET_THRESHOLD) | test_start);
+  assign test_running = test_state == TEST_RUNNING;
 
   // block length, a power of two from 16 to 1024
   always_comb begin
@@ -90,9 +115,11 @@ module apb_registers
   // access errors
   always_comb begin
     case (word)
-      WORD_CONTROL, WORD_AMBIGUITY_SCALE, WORD_WEIGHT, WORD_DET_THRESHOLD, WORD_STATUS: access_error = 1'b0;
+      WORD_AMBIGUITY_SCALE, WORD_WEIGHT, WORD_DET_THRESHOLD, WORD_STATUS: access_error = 1'b0;
+      WORD_CONTROL: access_error = pwrite & pwdata[0] & test_running;
       WORD_BLOCK_LENGTH: access_error = pwrite & ~length_valid;
-      WORD_APPLIED, WORD_ID: access_error = pwrite;
+      WORD_MEMORY_TEST: access_error = pwrite & pwdata[0] & (enable | test_running);
+      WORD_APPLIED, WORD_ID, WORD_MEMORY_RESULT: access_error = pwrite;
       default: access_error = 1'b1;
     endcase
   end
@@ -109,6 +136,8 @@ module apb_registers
       WORD_STATUS: read_data = {frame_count, 1'b0, weighted_blocks, 4'd0, config_pending, fit_valid, tlast_error, overrun};
       WORD_APPLIED: read_data = {17'd0, applied_length, 3'd0, applied_enable};
       WORD_ID: read_data = BLOCK_IDENTIFIER;
+      WORD_MEMORY_TEST: read_data[1] = test_self;
+      WORD_MEMORY_RESULT: read_data = {test_cycles, 2'd0, test_fail, 5'd0, test_state};
       default: read_data = 32'd0;
     endcase
   end
@@ -211,6 +240,9 @@ module apb_registers
   assign config_data.ambiguity_scale = ambiguity_scale;
   assign config_data.block_log2 = block_log2;
   assign config_data.enable = enable;
+  assign config_data.memory_test = test_request;
+  assign config_data.memory_self_test = test_self;
+  assign config_data.memory_toggle = test_toggle;
 
   // the request follows the write by one cycle, so the crossing loads the new value
   always_ff @(posedge clk or negedge rst_n) begin
@@ -218,8 +250,64 @@ module apb_registers
       config_request <= 1'b0;
       config_pending <= 1'b0;
     end else begin
-      config_request <= config_write;
-      config_pending <= config_write | config_request | (config_pending & config_busy);
+      config_request <= config_write | test_result;
+      config_pending <= config_write | test_result | config_request | (config_pending & config_busy);
+    end
+  end
+
+  // memory test
+  // A result is taken only once a transfer carrying the start has completed. A result
+  // loaded before an APB reset is sent again after it, and must not end a later test.
+  assign test_result = status_valid & status_data.memory_result & test_running & start_delivered;
+  assign test_abort = test_running & ~core_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_loaded <= 1'b0;
+      start_delivered <= 1'b0;
+    end else begin
+      start_loaded <= test_running & (start_loaded | config_load);
+      start_delivered <= test_running & (start_delivered | (start_loaded & (~config_busy | config_load)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_request <= 1'b0;
+      test_self <= 1'b0;
+      test_toggle <= 1'b0;
+      test_state <= TEST_NONE;
+    end else if (test_start) begin
+      test_request <= 1'b1;
+      test_self <= pwdata[1];
+      test_toggle <= ~test_toggle;
+      test_state <= TEST_RUNNING;
+    end else if (test_result) begin
+      test_request <= 1'b0;
+      test_state <= status_data.memory_ran ? TEST_DONE : TEST_NOT_STARTED;
+    end else if (test_abort) begin
+      test_request <= 1'b0;
+      test_state <= TEST_ABORTED;
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(test_start | test_result),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_fail <= 6'd0;
+      test_cycles <= 16'd0;
+    end else if (test_result && status_data.memory_ran) begin
+      test_fail <= status_data.memory_fail;
+      test_cycles <= status_data.memory_cycles;
+    end else begin
+      test_fail <= 6'd0;
+      test_cycles <= 16'd0;
     end
   end
 

@@ -32,7 +32,17 @@ module azimuth_accumulator
   input  logic                    frame_done,
   output logic                    frame_start,
   output dce_config_t             frame_config,
-  output logic                    overrun
+  output logic                    overrun,
+
+  output logic                    idle,
+  input  logic                    test_own,
+  input  logic                    test_read,
+  input  logic                    test_write,
+  input  logic [9:0]              test_address,
+  input  logic                    test_data_even,
+  input  logic                    test_data_odd,
+  output logic                    ping_fail,
+  output logic                    pong_fail
 );
 
   localparam logic [3:0] PASS_STEP = 4'd10;
@@ -84,6 +94,16 @@ module azimuth_accumulator
   logic         carry_out;
   logic [31:0]  slice_result;
 
+  logic check_read;
+  logic check_pong;
+  logic check_even;
+  logic check_odd;
+  logic compare_read;
+  logic compare_pong;
+  logic compare_even;
+  logic compare_odd;
+  logic mismatch;
+
   logic sum_clk;
   logic word_clk;
   logic count_clk;
@@ -132,7 +152,7 @@ module azimuth_accumulator
 
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(capture_step),
+    .enable(capture_step | check_read),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
@@ -260,16 +280,130 @@ module azimuth_accumulator
     end
   end
 
-  // bank select
-  assign ping_read = pong_accumulates ? owned_read : accumulate_read;
-  assign ping_write = pong_accumulates ? owned_write : accumulate_write;
-  assign ping_address = pong_accumulates ? owned_address : accumulate_address;
-  assign ping_write_data = pong_accumulates ? owned_write_data : accumulate_write_data;
-  assign pong_read = pong_accumulates ? accumulate_read : owned_read;
-  assign pong_write = pong_accumulates ? accumulate_write : owned_write;
-  assign pong_address = pong_accumulates ? accumulate_address : owned_address;
-  assign pong_write_data = pong_accumulates ? accumulate_write_data : owned_write_data;
-  assign accumulate_read_data = pong_accumulates ? pong_read_data : ping_read_data;
+  // no record in progress and no bank owned by the phase unit, fit unit or estimate output
+  assign idle = ~busy & ~bank_owned;
+
+  // memory test requests, loaded a cycle ahead beside the selection
+  // The test reaches the banks only at addresses below 512.
+  logic        bist_clk;
+  logic        bist_own;
+  logic        bist_ping_read;
+  logic        bist_ping_write;
+  logic        bist_pong_read;
+  logic        bist_pong_write;
+  logic [7:0]  bist_address;
+  logic        bist_data_even;
+  logic        bist_data_odd;
+  logic [63:0] bist_word;
+  logic        test_bank_active;
+
+  assign test_bank_active = ~test_address[9];
+
+  clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(test_own | bist_own),
+    .test_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_own <= 1'b0;
+      bist_ping_read <= 1'b0;
+      bist_ping_write <= 1'b0;
+      bist_pong_read <= 1'b0;
+      bist_pong_write <= 1'b0;
+      bist_address <= 8'd0;
+      bist_data_even <= 1'b0;
+      bist_data_odd <= 1'b0;
+    end else begin
+      bist_own <= test_own;
+      bist_ping_read <= test_read & test_bank_active & ~test_address[8];
+      bist_ping_write <= test_write & test_bank_active & ~test_address[8];
+      bist_pong_read <= test_read & test_bank_active & test_address[8];
+      bist_pong_write <= test_write & test_bank_active & test_address[8];
+      bist_address <= test_address[7:0];
+      bist_data_even <= test_data_even;
+      bist_data_odd <= test_data_odd;
+    end
+  end
+
+  assign bist_word = {32{bist_data_odd, bist_data_even}};
+
+  always @(posedge clk) begin
+    if (rst_n && !bist_own) begin
+      assert (!(bist_ping_read | bist_ping_write | bist_pong_read | bist_pong_write));
+    end
+  end
+
+  // bank select, then the memory test's requests while it owns the banks
+  logic        function_ping_read;
+  logic        function_ping_write;
+  logic [7:0]  function_ping_address;
+  logic [63:0] function_ping_write_data;
+  logic        function_pong_read;
+  logic        function_pong_write;
+  logic [7:0]  function_pong_address;
+  logic [63:0] function_pong_write_data;
+  logic        read_pong;
+
+  assign function_ping_read = pong_accumulates ? owned_read : accumulate_read;
+  assign function_ping_write = pong_accumulates ? owned_write : accumulate_write;
+  assign function_ping_address = pong_accumulates ? owned_address : accumulate_address;
+  assign function_ping_write_data = pong_accumulates ? owned_write_data : accumulate_write_data;
+  assign function_pong_read = pong_accumulates ? accumulate_read : owned_read;
+  assign function_pong_write = pong_accumulates ? accumulate_write : owned_write;
+  assign function_pong_address = pong_accumulates ? accumulate_address : owned_address;
+  assign function_pong_write_data = pong_accumulates ? accumulate_write_data : owned_write_data;
+
+  assign ping_read = bist_own ? bist_ping_read : function_ping_read;
+  assign ping_write = bist_own ? bist_ping_write : function_ping_write;
+  assign ping_address = bist_own ? bist_address : function_ping_address;
+  assign ping_write_data = bist_own ? bist_word : function_ping_write_data;
+  assign pong_read = bist_own ? bist_pong_read : function_pong_read;
+  assign pong_write = bist_own ? bist_pong_write : function_pong_write;
+  assign pong_address = bist_own ? bist_address : function_pong_address;
+  assign pong_write_data = bist_own ? bist_word : function_pong_write_data;
+
+  // the word register captures the test's reads while the test owns the banks
+  assign read_pong = bist_own ? check_pong : pong_accumulates;
+  assign accumulate_read_data = read_pong ? pong_read_data : ping_read_data;
   assign owned_read_data = pong_accumulates ? ping_read_data : pong_read_data;
+
+  // memory test compare, on the word register two cycles after the request
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read <= 1'b0;
+      check_pong <= 1'b0;
+      check_even <= 1'b0;
+      check_odd <= 1'b0;
+      compare_read <= 1'b0;
+      compare_pong <= 1'b0;
+      compare_even <= 1'b0;
+      compare_odd <= 1'b0;
+    end else begin
+      check_read <= bist_ping_read | bist_pong_read;
+      check_pong <= bist_pong_read;
+      check_even <= bist_data_even;
+      check_odd <= bist_data_odd;
+      compare_read <= check_read;
+      compare_pong <= check_pong;
+      compare_even <= check_even;
+      compare_odd <= check_odd;
+    end
+  end
+
+  assign mismatch = word_register != {32{compare_odd, compare_even}};
+
+  // sticky until the macros are given back
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_fail <= 1'b0;
+      pong_fail <= 1'b0;
+    end else begin
+      ping_fail <= test_own & (ping_fail | (compare_read & ~compare_pong & mismatch));
+      pong_fail <= test_own & (pong_fail | (compare_read & compare_pong & mismatch));
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module correlator
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           clear,
 
   input  logic                           in_valid,
   input  logic [32*LANES-1:0]            in_current,
@@ -199,6 +200,12 @@ module correlator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      valid4 <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (clear) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;

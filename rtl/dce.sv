@@ -67,6 +67,22 @@ module dce
   logic                    applied_enable;
   logic [3:0]              applied_block_log2;
 
+  // memory test
+  logic        sample_halt;
+  logic        path_clear;
+  logic        test_own;
+  logic        test_read;
+  logic        test_write;
+  logic [9:0]  test_address;
+  logic        test_data_even;
+  logic        test_data_odd;
+  logic        accumulator_idle;
+  logic [5:0]  test_fail;
+  logic        test_result;
+  logic        test_pending;
+  logic        test_ran;
+  logic [15:0] test_cycles;
+
   // memories
   logic        fb_bank0_read;
   logic        fb_bank0_write;
@@ -201,6 +217,8 @@ module dce
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .enable(core_config.enable),
+    .halt(sample_halt),
+    .clear(path_clear),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tvalid(s_axis_tvalid),
@@ -238,6 +256,14 @@ module dce
     .write_bank(fb_write_bank),
     .write_address(fb_write_address),
     .write_data(fb_write_data),
+    .test_own(test_own),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data_even(test_data_even),
+    .test_data_odd(test_data_odd),
+    .bank0_fail(test_fail[0]),
+    .bank1_fail(test_fail[1]),
     .bank0_read(fb_bank0_read),
     .bank0_write(fb_bank0_write),
     .bank0_address(fb_bank0_address),
@@ -259,6 +285,7 @@ module dce
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .clear(path_clear),
     .in_valid(beat_valid),
     .in_current(beat_data),
     .in_high(beat_high),
@@ -276,6 +303,7 @@ module dce
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .clear(path_clear),
     .in_valid(beat_valid),
     .in_data(beat_data),
     .in_first(beat_first),
@@ -307,6 +335,14 @@ module dce
     .write_bank(sl_write_bank),
     .write_address(sl_write_address),
     .write_data(sl_write_data),
+    .test_own(test_own),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data_even(test_data_even),
+    .test_data_odd(test_data_odd),
+    .bank0_fail(test_fail[2]),
+    .bank1_fail(test_fail[3]),
     .bank0_read(sl_bank0_read),
     .bank0_write(sl_bank0_write),
     .bank0_address(sl_bank0_address),
@@ -328,6 +364,7 @@ module dce
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .clear(path_clear),
     .in_valid(pair_valid),
     .in_current(pair_data),
     .in_high(1'b0),
@@ -345,6 +382,7 @@ module dce
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .clear(path_clear),
     .fb_valid(fb_product_valid),
     .fb_block(fb_product_tag[11:6]),
     .fb_block_start(fb_product_tag[5]),
@@ -417,7 +455,16 @@ module dce
     .frame_done(frame_done),
     .frame_start(frame_start),
     .frame_config(frame_config),
-    .overrun(overrun)
+    .overrun(overrun),
+    .idle(accumulator_idle),
+    .test_own(test_own),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data_even(test_data_even),
+    .test_data_odd(test_data_odd),
+    .ping_fail(test_fail[4]),
+    .pong_fail(test_fail[5])
   );
 
   phase_unit u_phase_unit (
@@ -483,6 +530,8 @@ module dce
   logic        status_ready;
   dce_status_t register_status;
   logic        status_valid;
+  logic        config_load;
+  logic        core_ready;
 
   apb_registers u_registers (
     .clk(pclk),
@@ -499,6 +548,8 @@ module dce
     .config_request(config_request),
     .config_data(register_config),
     .config_busy(config_busy),
+    .config_load(config_load),
+    .core_ready(core_ready),
     .status_valid(status_valid),
     .status_data(register_status)
   );
@@ -513,8 +564,8 @@ module dce
     .src_request(config_request),
     .src_data(register_config),
     .src_busy(config_busy),
-    .src_load(),
-    .src_peer_ready(),
+    .src_load(config_load),
+    .src_peer_ready(core_ready),
     .dst_clk(clk),
     .dst_rst_n(core_rst_n),
     .dst_data(core_config),
@@ -532,6 +583,11 @@ module dce
     .weighted_blocks(weighted_blocks),
     .applied_enable(applied_enable),
     .applied_block_log2(applied_block_log2),
+    .memory_result(test_result),
+    .memory_ran(test_ran),
+    .memory_fail(test_fail),
+    .memory_cycles(test_cycles),
+    .memory_pending(test_pending),
     .status_request(status_request),
     .status_data(core_status),
     .status_load(status_load),
@@ -557,5 +613,29 @@ module dce
 
   assign applied_enable = core_config.enable;
   assign applied_block_log2 = core_config.block_log2;
+
+  // memory test controller
+  memory_bist u_memory_bist (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .request(core_config.memory_test),
+    .self_test(core_config.memory_self_test),
+    .request_toggle(core_config.memory_toggle),
+    .register_ready(status_ready),
+    .units_idle(accumulator_idle),
+    .result_pending(test_pending),
+    .halt(sample_halt),
+    .clear(path_clear),
+    .test_own(test_own),
+    .test_read(test_read),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data_even(test_data_even),
+    .test_data_odd(test_data_odd),
+    .result(test_result),
+    .result_ran(test_ran),
+    .result_cycles(test_cycles)
+  );
 
 endmodule

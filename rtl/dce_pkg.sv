@@ -28,6 +28,9 @@ package dce_pkg;
   localparam int FIELD_LOWER_IMAG = 6;
 
   typedef struct packed {
+    logic        memory_toggle;
+    logic        memory_self_test;
+    logic        memory_test;
     logic [31:0] det_threshold;
     logic [7:0]  coherence_min;
     logic [5:0]  weight_shift;
@@ -36,17 +39,21 @@ package dce_pkg;
     logic        enable;
   } dce_config_t;
 
-  // det_threshold 1, coherence_min 0, weight_shift 20, ambiguity_scale 0, block_log2 10, enable 0
-  localparam dce_config_t CONFIG_RESET = {32'd1, 8'd0, 6'd20, 24'd0, 4'd10, 1'b0};
+  // no memory test, det_threshold 1, coherence_min 0, weight_shift 20, ambiguity_scale 0, block_log2 10, enable 0
+  localparam dce_config_t CONFIG_RESET = {3'd0, 32'd1, 8'd0, 6'd20, 24'd0, 4'd10, 1'b0};
 
   typedef struct packed {
-    logic [3:0] applied_block_log2;
-    logic       applied_enable;
-    logic [6:0] weighted_blocks;
-    logic       fit_valid;
-    logic       frame_done;
-    logic       tlast_error;
-    logic       overrun;
+    logic [15:0] memory_cycles;
+    logic [5:0]  memory_fail;
+    logic        memory_ran;
+    logic        memory_result;
+    logic [3:0]  applied_block_log2;
+    logic        applied_enable;
+    logic [6:0]  weighted_blocks;
+    logic        fit_valid;
+    logic        frame_done;
+    logic        tlast_error;
+    logic        overrun;
   } dce_status_t;
 
 endpackage

@@ -4,6 +4,7 @@ module halfband_decimator #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 clear,
 
   input  logic                 in_valid,
   input  logic                 in_negate,
@@ -77,6 +78,11 @@ module halfband_decimator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (clear) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;

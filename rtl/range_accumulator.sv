@@ -4,6 +4,7 @@ module range_accumulator
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       clear,
 
   input  logic                       fb_valid,
   input  logic                       fb_block_start,
@@ -96,6 +97,13 @@ module range_accumulator
       record_accumulate <= 1'b0;
       record_restart <= 1'b0;
       hold_open <= 1'b0;
+    end else if (clear) begin
+      fb_ended <= 1'b0;
+      block_restart <= 1'b0;
+      record_index <= 6'd0;
+      record_accumulate <= 1'b0;
+      record_restart <= 1'b0;
+      hold_open <= 1'b0;
     end else begin
       fb_ended <= fb_valid & fb_block_end;
 
@@ -173,6 +181,9 @@ module range_accumulator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sl_ended <= 1'b0;
+      record_valid <= 1'b0;
+    end else if (clear) begin
       sl_ended <= 1'b0;
       record_valid <= 1'b0;
     end else begin

@@ -5,6 +5,8 @@ module sample_input
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
+  input  logic        halt,
+  input  logic        clear,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tlast,
@@ -58,7 +60,7 @@ module sample_input
   assign accept = s_axis_tvalid & ready;
   assign line_start = bin == '0;
   assign bin_last = bin == BIN_WIDTH'(LINE_BINS - 1);
-  assign discard_now = discarding | (line_start & ~enable);
+  assign discard_now = discarding | (line_start & ~enable) | halt;
   assign live = accept & ~discard_now;
   assign line_end = s_axis_tlast | bin_last;
   assign intact_now = line_start | (line_intact & enable);
@@ -68,6 +70,21 @@ module sample_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+
+  // a memory test cuts the line in progress, and its clear leaves the state of a core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarding <= 1'b1;
+      previous_complete <= 1'b0;
+      line_accumulate <= 1'b0;
+      line_intact <= 1'b0;
+      restart_pending <= 1'b1;
+      enable_previous <= 1'b0;
+    end else if (clear) begin
       discarding <= 1'b1;
       previous_complete <= 1'b0;
       line_accumulate <= 1'b0;
@@ -75,10 +92,11 @@ module sample_input
       restart_pending <= 1'b1;
       enable_previous <= 1'b0;
     end else begin
-      ready <= 1'b1;
       enable_previous <= enable;
 
-      if (discarding) begin
+      if (halt) begin
+        discarding <= 1'b1;
+      end else if (discarding) begin
         if (accept & s_axis_tlast & enable) begin
           discarding <= 1'b0;
         end
@@ -117,7 +135,7 @@ module sample_input
 
   clock_gate u_beat_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accept | clear),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );
@@ -131,7 +149,7 @@ module sample_input
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin <= '0;
-    end else if (discard_now | line_end) begin
+    end else if (clear | discard_now | line_end) begin
       bin <= '0;
     end else begin
       bin <= bin + 1'b1;
@@ -140,6 +158,12 @@ module sample_input
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_accumulate <= 1'b0;
+      beat_restart <= 1'b0;
+      tlast_error <= 1'b0;
+    end else if (clear) begin
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
       beat_accumulate <= 1'b0;

@@ -12,7 +12,12 @@ module status_events
   input  logic [6:0]  weighted_blocks,
   input  logic        applied_enable,
   input  logic [3:0]  applied_block_log2,
+  input  logic        memory_result,
+  input  logic        memory_ran,
+  input  logic [5:0]  memory_fail,
+  input  logic [15:0] memory_cycles,
 
+  output logic        memory_pending,
   output logic        status_request,
   output dce_status_t status_data,
   input  logic        status_load,
@@ -36,10 +41,12 @@ module status_events
       overrun_pending <= 1'b0;
       tlast_pending <= 1'b0;
       frame_pending <= 1'b0;
+      memory_pending <= 1'b0;
     end else begin
       overrun_pending <= status_ready & ((overrun_pending & ~status_load) | overrun);
       tlast_pending <= status_ready & ((tlast_pending & ~status_load) | tlast_error);
       frame_pending <= status_ready & ((frame_pending & ~status_load) | frame_done);
+      memory_pending <= status_ready & ((memory_pending & ~status_load) | memory_result);
     end
   end
 
@@ -73,7 +80,13 @@ module status_events
   end
 
   assign applied_changed = (applied_enable != sent_enable) | (applied_block_log2 != sent_block_log2);
-  assign status_request = overrun_pending | tlast_pending | frame_pending | applied_changed;
+  assign status_request = overrun_pending | tlast_pending | frame_pending | memory_pending | applied_changed;
+
+  // the memory test holds its result until the register side withdraws the request
+  assign status_data.memory_cycles = memory_cycles;
+  assign status_data.memory_fail = memory_fail;
+  assign status_data.memory_ran = memory_ran;
+  assign status_data.memory_result = memory_pending;
 
   assign status_data.applied_block_log2 = applied_block_log2;
   assign status_data.applied_enable = applied_enable;

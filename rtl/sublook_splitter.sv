@@ -2,6 +2,7 @@ module sublook_splitter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        clear,
 
   input  logic        in_valid,
   input  logic [31:0] in_data,
@@ -38,6 +39,8 @@ module sublook_splitter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_count <= 3'd0;
+    end else if (clear) begin
+      flush_count <= 3'd0;
     end else if (in_valid & in_last) begin
       flush_count <= 3'd4;
     end else if (in_valid & in_first) begin
@@ -60,7 +63,7 @@ module sublook_splitter (
 
   clock_gate u_delay_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance | clear),
     .test_enable(scan_en),
     .gated_clk(delay_clk)
   );
@@ -74,6 +77,12 @@ module sublook_splitter (
 
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
+      first <= '0;
+      accumulate <= '0;
+      live <= '0;
+      odd <= '0;
+      last <= '0;
+    end else if (clear) begin
       first <= '0;
       accumulate <= '0;
       live <= '0;
@@ -102,20 +111,22 @@ module sublook_splitter (
     if (!rst_n) begin
       form <= 1'b0;
     end else begin
-      form <= form_next;
+      form <= form_next & ~clear;
     end
   end
 
   // sub-look index, restarted by the first sample of a line
   clock_gate u_index_gate (
     .clk(clk),
-    .enable(form_next),
+    .enable(form_next | clear),
     .test_enable(scan_en),
     .gated_clk(index_clk)
   );
 
   always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
+      form_index <= 10'd0;
+    end else if (clear) begin
       form_index <= 10'd0;
     end else begin
       form_index <= first[4] ? 10'd0 : form_index + 10'd1;
@@ -148,6 +159,7 @@ module sublook_splitter (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .clear(clear),
     .in_valid(form),
     .in_negate(form_index[0]),
     .in_tag({accumulate[5], form_index}),
@@ -174,7 +186,7 @@ module sublook_splitter (
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= look_valid;
+      pair_valid <= look_valid & ~clear;
     end
   end
 
