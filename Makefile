@@ -81,6 +81,7 @@ ci-flow: platform
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	python3 -m pytest -q model tests
+	$(MAKE) --no-print-directory memory-faults
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/dce.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff-early
@@ -292,6 +293,8 @@ signoff:
 	@$(call signoff_step,fourstate-synth,$(MAKE) --no-print-directory fourstate NETLIST=$(SYNTH_NETLIST))
 	@$(call signoff_step,fourstate-final,$(MAKE) --no-print-directory fourstate NETLIST=$(VIEWS)/dce.v)
 	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim NETLIST=$(VIEWS)/dce.v)
+	@$(call signoff_step,memory-faults-rtl,$(MAKE) --no-print-directory memory-faults)
+	@$(call signoff_step,memory-faults-final,$(MAKE) --no-print-directory memory-faults NETLIST=$(VIEWS)/dce.v)
 	@$(call signoff_step,latency-rtl,python3 scripts/latency.py)
 	@$(call signoff_step,latency-synth,python3 scripts/latency.py --netlist $(SYNTH_NETLIST))
 	@$(call signoff_step,latency-final,python3 scripts/latency.py --netlist $(VIEWS)/dce.v)
@@ -311,3 +314,4 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 include tests/netlist.mk
+include tests/memory.mk

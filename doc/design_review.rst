@@ -275,3 +275,70 @@ and run on the design, and the specification now states the outcome.
        It is not counted as a means for the static target.
      - decap count in the routed base and in the hand-off netlist
      - passed (run7: 17,173 decap cells in the routed base and on the hand-off layout; run6: 17,253)
+   * - DR-29
+     - serious
+     - ``s_axis_tready`` held low during a 20,480-cycle test breaks the interface, makes the range compressor
+       hold about ten lines, and fails the bench's ready check in every run that holds a test.
+     - ``s_axis_tready`` stays high. Beats that arrive during the test are accepted and discarded, and no frame
+       is sent.
+     - bench runs ``workload`` (ten lines offered during a test) and ``two_blocks``; the ready check of every run
+     - open
+   * - DR-30
+     - serious
+     - ENABLE 0 reaches the core at bin 700 and the line runs on. If the test begins at bin 705 and the stream
+       stalls, a line-buffer enable stays high for ever. The phase unit reads the owned bank long after a swap.
+     - On an accepted start the sample input discards at once. The test begins only when the sample path has
+       drained and the azimuth accumulator has no record and no owned bank, and it owns the macro inputs
+       through the selection. The sample path's control state is cleared as it begins.
+     - bench runs ``two_blocks`` (start in mid-line, stream stalled) and ``ambiguity`` (start after a block
+       end), each followed by a frame equal to the expected one
+     - open
+   * - DR-31
+     - serious
+     - Through the macros' BIST port the test bypasses the 838 functional input pins. An open ``A_ADDR[0]`` on
+       ``u_fb_bank1`` aliases words 2m and 2m+1 and corrupts range blocks 32 to 63 while the test passes.
+     - The test drives the functional pins through a 2:1 selection in the line buffers and the azimuth
+       accumulator. The BIST port stays tied off, so its untimed enable and clock pin stay out of use.
+     - the planted-fault step with open input pins, on the RTL and the final netlist; the macros' input setup
+       slack at placement with the selection (``scripts/macro_input_slack.tcl``)
+     - open
+   * - DR-32
+     - serious
+     - Through the BIST port, ``A_BIST_CLK`` would stay on the register tree while the flow moves only ``A_CLK``
+       to the early macro branch, so test reads would be credited with 2.1 ns of advance that they do not have.
+     - Removed with DR-31. The BIST port and its clock pin stay tied off.
+     - the clock report's macro pins; sign-off timing
+     - open
+   * - DR-33
+     - serious
+     - A frame held at ``m_axis`` keeps a unit busy, so a start never begins, and ENABLE 1 and every further
+       start get ``pslverr`` until a reset.
+     - The wait is bounded at 32,768 cycles. A test that has not begun ends as NOT_STARTED and frees ENABLE and
+       START.
+     - bench run ``backpressure`` (start with a frame held, NOT_STARTED, ENABLE accepted, frame whole)
+     - open
+   * - DR-34
+     - moderate
+     - A core reset during an access cuts it, so an assertion that no access is cut would fail in the plan's own
+       mid-test reset run.
+     - The specification states that a core reset may cut a test access, which is harmless because the
+       memories then hold only test data.
+     - bench run ``core_reset`` (reset in mid-test, ABORTED, then the scene's frame)
+     - open
+   * - DR-35
+     - moderate
+     - Test enables left high by a register without reset would clock reads in an idle macro at up to 7.9 mW
+       each, against 2.2 mW of headroom to the 47.0 mW goal.
+     - The test registers are reset to idle and clock-gated, and an RTL assertion in each selection checks
+       that the test's enables are low whenever the test does not own the macros.
+     - sign-off power at the workload; gate-level runs from random starts
+     - open
+   * - DR-36
+     - moderate
+     - With backgrounds of all zeros and 0x5555, bits 0 and 2 of a word always hold equal values, so state
+       coupling between them (992 of the 2,016 bit pairs) is never seen, and a fault list that followed the
+       plan's claim would fail its own step.
+     - Coverage is stated as coupling between words and between adjacent bits of one word, and the gap is
+       written in the specification.
+     - the planted-fault list and its step on the RTL and the final netlist
+     - open
