@@ -393,7 +393,11 @@ module azimuth_accumulator
     end
   end
 
-  assign mismatch = word_register != {32{compare_odd, compare_even}};
+  // the compare's word input is held at zero outside the test, so it does not switch with the function
+  logic [63:0] compared_word;
+
+  assign compared_word = word_register & {64{bist_own}};
+  assign mismatch = compared_word != {32{compare_odd, compare_even}};
 
   // sticky until the macros are given back
   always_ff @(posedge bist_clk or negedge rst_n) begin
