@@ -21,6 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	NUM_CORES=$(THREADS)
 
 .PHONY: platform synth outline floorplan place cts route final ci ci-flow check-placed check-floorplan latency density clean-flow \
+	macro-slack pin-faces \
 	views check-withdrawn check-pin-order clock-report clock-sinks grid-current ir-feed lockup-report signoff
 
 # run-time platform without the withdrawn macro. The platform's own SRAM views predate the release, whose
@@ -95,6 +96,24 @@ latency:
 # standard-cell density of the spine and channel X after detailed placement
 density:
 	DENSITY_ODB=$(RESULTS)/3_5_place_dp.odb $(OPENROAD_RUN) scripts/density_map.tcl
+
+# setup slack into the macros' inputs at the slow corner: on a placed database less the macro clock's largest
+# advance (run7's views, 2.449 ns), or on the final one with the views' parasitics
+MACRO_STAGE ?= 3_3_place_gp
+MACRO_ADVANCE ?= 2.449
+macro-slack: platform
+	MACRO_ODB=$(RESULTS)/$(MACRO_STAGE).odb MACRO_SDC=$(CURDIR)/flow/dce.sdc MACRO_ADVANCE=$(MACRO_ADVANCE) \
+		MACRO_SPEF=$(if $(filter 6_final,$(MACRO_STAGE)),$(VIEWS)/dce_slow.spef) PLATFORM_DIR=$(PLATFORM_COPY) \
+		$(OPENROAD_RUN) scripts/macro_input_slack.tcl | grep -v '^\[WARNING STA'
+
+# global-route usage in front of the six pin faces; the routing heatmap needs the GUI, drawn offscreen
+CONGESTION_STAGE ?= 4_1_cts
+pin-faces: platform
+	QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(RESULTS)/$(CONGESTION_STAGE).odb CONGESTION_BAND=30 \
+		CONGESTION_FLOW=$(CURDIR)/flow CONGESTION_CSV=$(BUILD)/pin_faces_$(CONGESTION_STAGE).csv \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DCE_CLOCK_TOP_LAYER=TopMetal1 PLATFORM_DIR=$(PLATFORM_COPY) \
+		$(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) -exit scripts/pin_face_congestion.tcl \
+		| grep -v '^\[\(INFO\|WARNING\)'
 
 STAGE ?= 3_5_place_dp
 CHECK_ENV = CHECK_ODB=$(RESULTS)/$(STAGE).odb CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=flow/config.mk \

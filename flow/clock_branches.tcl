@@ -72,12 +72,15 @@ foreach clock {core_clk apb_clk} {
                         lappend loads [::sta_pin $iterm]
                     }
                 }
-                set anchor [lindex $loads 0]
+                # beside the net's driver, which sits amid its registers, so the registers' wires stay as they
+                # were; at the first register the others' wires ran up to 260 um longer, and some branches
+                # ended a stage late (trial t18)
+                set anchor_inst [[::driver_of $net] getInst]
             } else {
                 set loads [::sta_pin $input]
-                set anchor $loads
+                set anchor_inst [[sta::sta_to_db_pin $loads] getInst]
             }
-            lassign [[[sta::sta_to_db_pin $anchor] getInst] getLocation] x y
+            lassign [$anchor_inst getLocation] x y
             set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             set count [expr {int(round($wanted / $::stage))}]
             for {set index 0} {$index < $count} {incr index} {
@@ -95,7 +98,9 @@ utl::info FLW 974 "$inserted delay buffers at branch inputs"
 
 # A buffer stage is 0.13 ns, so branches end up to half a stage apart. Leaf drivers early by more than
 # DCE_CLOCK_TRIM against the clock's mean go down one size, and late ones up one, while their slew allows.
+# Delay buffers that drive registers take part with their own sizes.
 set leaf_sizes $::env(DCE_CLOCK_LEAF_SIZES)
+set delay_sizes $::env(DCE_CLOCK_DELAY_SIZES)
 foreach clock [lrepeat $::clock_trim_rounds core_clk apb_clk] {
     ::clock_update
     report_worst_slack -max
@@ -117,13 +122,18 @@ foreach clock [lrepeat $::clock_trim_rounds core_clk apb_clk] {
         set inst [$block findInst $name]
         set values [dict get $leaves $inst]
         set master [[$inst getMaster] getName]
-        set index [lsearch $leaf_sizes $master]
+        set sizes $leaf_sizes
+        set index [lsearch $sizes $master]
+        if {$index < 0} {
+            set sizes $delay_sizes
+            set index [lsearch $sizes $master]
+        }
         if {$index < 0} continue
         set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
         if {$offset < -$::env(DCE_CLOCK_TRIM) && $index > 0} {
-            set size [lindex $leaf_sizes [expr {$index - 1}]]
-        } elseif {$offset > $::env(DCE_CLOCK_TRIM) && $index < [llength $leaf_sizes] - 1} {
-            set size [lindex $leaf_sizes [expr {$index + 1}]]
+            set size [lindex $sizes [expr {$index - 1}]]
+        } elseif {$offset > $::env(DCE_CLOCK_TRIM) && $index < [llength $sizes] - 1} {
+            set size [lindex $sizes [expr {$index + 1}]]
         } else {
             continue
         }
@@ -145,3 +155,43 @@ foreach clock [lrepeat $::clock_trim_rounds core_clk apb_clk] {
     utl::info FLW 975 [format "%s: mean %.3f ns, %d early leaf drivers made smaller, %d late ones larger" $clock $mean \
         $slower $faster]
 }
+
+# Leaf drivers still early by more than half a stage against the clock's mean, where sizing was held back by
+# slew, get the missing stages at their input. In trial t19 these were the leaves of one gate that sit up to
+# 370 um from their registers, 0.15 ns early after the trim.
+set lifted 0
+foreach clock {core_clk apb_clk} {
+    ::clock_update
+    report_worst_slack -max
+    set leaves [dict create]
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set arrival [::slow_arrival $pin]
+        if {$arrival eq ""} continue
+        dict lappend leaves [[::driver_of [$iterm getNet]] getInst] $arrival
+        lappend all $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    foreach name [lsort [lmap inst [dict keys $leaves] {$inst getName}]] {
+        set inst [$block findInst $name]
+        set values [dict get $leaves $inst]
+        set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+        set count [expr {int(round($early / $::stage))}]
+        if {$count < 1} continue
+        set input [::clock_input $inst]
+        if {$input eq ""} continue
+        set load [::sta_pin $input]
+        lassign [$inst getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $load] -load_pins $load \
+                -location $location -buffer_name ${::clock_prefix}_${clock}_$inserted \
+                -net_name ${::clock_prefix}_${clock}_net_$inserted
+            incr inserted
+            incr lifted
+        }
+    }
+}
+utl::info FLW 976 "$lifted delay buffers at the inputs of early leaf drivers"

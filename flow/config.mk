@@ -69,10 +69,11 @@ export DCE_CLOCK_LEAF_SLEW = 0.10
 export DCE_CLOCK_TREE_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export DCE_CLOCK_TREE_SLEW = 0.08
 export DCE_CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export DCE_CLOCK_DELAY_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export DCE_CLOCK_DELAY_STAGE = 0.13
 export DCE_CLOCK_BALANCE_PASSES = 3
 export DCE_CLOCK_TRIM = 0.035
-export DCE_CLOCK_TRIM_ROUNDS = 1
+export DCE_CLOCK_TRIM_ROUNDS = 2
 export DCE_CLOCK_TRIM_SLEW = 0.15
 
 # Hold repair leaves room for the slack that routing takes from the placement estimate at the fast corner. On
