@@ -280,8 +280,9 @@ with their real edges, so the latch's paths are checked for setup and hold at bo
 lockup-report``). The chip must bring the shift clock to both ports from one source, with a skew well under half
 a period (20 ns at 25 MHz). Every ``scan_out`` is timed on ``clk``.
 
-The macros are not in the chains, and their BIST inputs are tied off inside the wrappers. The memories cannot
-be tested from the block's ports. This is a limitation of this release.
+The macros are not in the chains, and their BIST inputs stay tied off inside the wrappers. The memories are
+tested by the block's own memory test instead (Memory test below), which reaches every functional input pin of
+every macro.
 
 Configuration sequence
 ----------------------
@@ -303,3 +304,36 @@ A new BLOCK_LENGTH applies from the next block, and the other fields from the ne
 restarts the block in progress and lets a frame in flight finish. The reference generator must take each frame
 before the next block ends (32,768 cycles for the shortest block), or that block is discarded and OVERRUN is set.
 The block never holds the sample stream back, and ``s_axis_tready`` is low only while the core is in reset.
+
+Memory test
+-----------
+
+The block tests its six macros with March C- on two data backgrounds, through the macros' functional inputs and
+at the core clock, and reports a flag for each macro. Two registers serve it (:doc:`interface`, Memory test):
+
+============ ================= ====== ==============================================================================
+Offset       Register          Access Use
+============ ================= ====== ==============================================================================
+0x030        MEMORY_TEST       RW     START (bit 0) starts a test, SELF_TEST (bit 1) inverts every expected word
+0x034        MEMORY_RESULT     R      STATE (bits 2:0), FAIL (bits 13:8, one a macro), CYCLES (bits 31:16)
+============ ================= ====== ==============================================================================
+
+A test takes 20,483 ``clk`` cycles, 178.1 us at 115 MHz, plus at least 64 cycles of waiting and the two
+crossings, about 180 us from the start to the result. The sequence is:
+
+#. Write 0 to CONTROL. A start while ENABLE is 1 gets ``pslverr``.
+#. Write 1 to MEMORY_TEST (3 for the comparator self-test). A start while a test is running gets ``pslverr``.
+#. Read MEMORY_RESULT until STATE is no longer 1 (RUNNING). STATE 2 (DONE) with FAIL 0 and CYCLES 20,483 is a
+   pass. A FAIL bit names the macro that failed: 8 ``u_fb_bank0``, 9 ``u_fb_bank1``, 10 ``u_sl_bank0``, 11
+   ``u_sl_bank1``, 12 ``u_acc_ping``, 13 ``u_acc_pong``. With SELF_TEST all six bits must be set. STATE 4
+   (NOT_STARTED) means that a frame was still held at ``m_axis`` 32,768 cycles after the start. STATE 3
+   (ABORTED) means that the core was reset.
+#. Write the configuration and 1 to CONTROL as in the configuration sequence. Beats sent during the test were
+   accepted and discarded, and the first line after ENABLE is a first line, so no test data reaches a frame.
+
+The system controller runs the test over the APB in orbit, between estimation runs. A production tester reaches
+it through the chip's test access port, which must give it an APB master on the block's ``pclk``, with
+``test_mode`` and ``scan_en`` at 0, both resets released and ``clk`` running, at 115 MHz for a test at speed.
+The macros' data retention and their behaviour at other supply voltages are not covered by
+the test (:doc:`specification`, Memory test).
+

@@ -1163,10 +1163,17 @@ The tree builder balances each gate as one sink with latency buffers of its own,
 buffers are removed. The tree is then balanced from the registers up on measured arrivals at the slow corner:
 below every tree cell, each branch (a buffer, a gate, or the registers on the cell's own net) is brought to its
 latest sibling's mean arrival by a chain of ``sg13g2_buf_2`` at the branch's input, one for each 0.13 ns short.
-Each subtree is balanced before its parent compares it with its siblings, so the delay goes in once, at the
-highest point that covers the imbalance, which is above the gate wherever a gated subtree is early as a whole.
-Three passes settle the chains, and a leaf driver that still ends more than 35 ps from the clock's mean goes one
-size down or up (``flow/clock_branches.tcl``). The clock nets route up to TopMetal1 (Routing layers), so that
+The chain of a branch made of registers stands beside the net's driver, so the registers' wires keep their
+length. Each subtree is balanced before its parent compares it with its siblings, so the delay goes in once, at
+the highest point that covers the imbalance, which is above the gate wherever a gated subtree is early as a
+whole. Five passes settle the chains: on run8's placement the third pass still delayed 18 branches, the fourth
+11 and the fifth 3, and the tree ended at 0.227 ns of skew after five passes against 0.264 ns after three
+(trial t20). In two rounds, a leaf driver that still ends more than 35 ps from the
+clock's mean then goes one size down or up, delay buffers included (``sg13g2_buf_1`` to ``sg13g2_buf_4``),
+and a leaf driver that its slew keeps from shrinking and that is still early by half a stage or more gets the
+missing stages at its input (``flow/clock_branches.tcl``). These last steps came with release 1.2, whose
+memory test moved the placement: the tree of release 1.1's scripts reached 0.358 ns at the slow corner after
+the tree stage (trial t18), against 0.269 ns with them (trial t19, same placement). The clock nets route up to TopMetal1 (Routing layers), so that
 the routed tree keeps the balance that the placement estimate gave it; balancing again in the ECO on the
 extracted arrivals was tried and left out.
 
