@@ -864,6 +864,12 @@ signal range, is opened to TopMetal1 before detailed routing (``flow/pre_detail_
 TopMetal1 otherwise carries the supply straps, and the block draws nothing on TopMetal2.
 ``scripts/check_floorplan.tcl`` checks the placed database's signal range, Metal2 to Metal5, and TopMetal2.
 
+Global routing keeps part of each layer free for the detailed router: 65% of Metal2 for pin access, 40% of
+Metal3 and 15% of Metal4 and Metal5 (``flow/global_route.tcl``). Metal3 kept 50% up to release 1.1. With the
+memory test's selections in front of the azimuth-sum macros, the horizontal tracks under the Metal5 straps
+there ran short by one to three after global routing's repair buffers (run8a), and 40% cleared that on the
+same tree (trial t20).
+
 Power grid
 ----------
 

@@ -1,6 +1,9 @@
 # keep Metal2 for pin access, since crowding it slows detailed routing
+# Metal3 keeps 0.4 rather than 0.5: with the memory test's selections in front of the azimuth-sum macros, the
+# horizontal tracks under the Metal5 straps there ran out by one to three after the repair buffers of global
+# routing (run8a, GRT-0116), and 0.4 cleared it on the same tree database (trial t20).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
