@@ -130,6 +130,22 @@ flow's own reports unless the column says sign-off.
      - none (25.79%)
      - 0 (sign-off, drc)
      - 669,539 um2 of cells (sign-off)
+   * - ``t18`` to ``t20``
+     - placement and tree stage (``trials_1_2.rst``); t20 also through global route
+     - +0.052 ns after global route (t20)
+     - not reached
+     - not reached
+     - none in t18 (23.17%) and t20 (21.95%)
+     - not reached
+     - 54.3% placed
+   * - ``run8a``
+     - ``make signoff`` from a clean checkout, stopped at global route (``run8a.rst``)
+     - not reached
+     - not reached
+     - not reached
+     - GRT-0116 after the repair buffers, 3 cells short by 1 to 3 tracks
+     - not reached
+     - 54.3% placed
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
