@@ -14,6 +14,7 @@ GROUPS = (
     ("registers", "registers"),
     ("macros", "macros"),
     ("hold", "hold cells"),
+    ("memory_test", "memory test, named cells"),
     ("clock_gates", "clock gates"),
     ("decap", "decap"),
     ("fill", "fill"),
@@ -25,6 +26,12 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 REGISTER = re.compile(r"sg13g2_(sdf|df|dlh|dll)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
+
+# the memory test's controller, the registers beside the selections, their gates and the compare registers; the
+# selection and compare gates themselves have no name of their own and count as other logic
+MEMORY_TEST = re.compile(r"(^|\.)u_memory_bist\.|^u_(fb|sl)_buffer\.(bist_|u_bist_gate|check_|compare_|bank[01]_fail)"
+                         r"|^u_azimuth_accumulator\.(bist_|u_bist_gate|check_|compare_|ping_fail|pong_fail)"
+                         r"|^u_registers\.(test_|u_test_)")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
@@ -198,6 +205,8 @@ def classify(table, netlist):
             key = "balancing"
         elif name.startswith("hold") and cell.startswith("sg13g2_dlygate"):
             key = "hold"
+        elif MEMORY_TEST.search(name):
+            key = "memory_test"
         elif CLOCK_GATE.match(cell):
             key = "clock_gates"
         elif name in clock:

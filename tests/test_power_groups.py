@@ -55,6 +55,12 @@ NETLIST = r"""module dce (clk,
     .A_DOUT());
  sg13g2_dlygate4sd3_1 hold1 (.A(d),
     .X(held));
+ sg13g2_sdfrbpq_1 \u_memory_bist.state[0]$_DFF_PN0_  (.CLK(balanced),
+    .D(d),
+    .Q());
+ sg13g2_sdfrbpq_1 \u_fb_buffer.bist_address[1]$_DFF_PN0_  (.CLK(gated),
+    .D(d),
+    .Q());
  sg13g2_buf_16 place1 (.A(state),
     .X(q_int));
  sg13g2_antennanp ANTENNA_1 (.A(root));
@@ -75,6 +81,8 @@ POWER = [
     ("lockup", "sg13g2_dllrq_1", 100),
     ("u_mem.u_macro", "RM_IHPSG13_1P_256x64_c2_bm_bist", 2000),
     ("hold1", "sg13g2_dlygate4sd3_1", 30),
+    ("u_memory_bist.state[0]$_DFF_PN0_", "sg13g2_sdfrbpq_1", 70),
+    ("u_fb_buffer.bist_address[1]$_DFF_PN0_", "sg13g2_sdfrbpq_1", 50),
     ("place1", "sg13g2_buf_16", 600),
     ("ANTENNA_1", "sg13g2_antennanp", 0),
     ("DECAP_0", "sg13g2_decap_4", 5),
@@ -87,11 +95,12 @@ EXPECTED = {
     "registers": (4, 0.900),
     "macros": (1, 2.000),
     "hold cells": (1, 0.030),
+    "memory test, named cells": (2, 0.120),
     "clock gates": (1, 0.040),
     "decap": (1, 0.005),
     "fill": (1, 0.000),
     "other logic": (2, 0.600),
-    "total": (15, 5.450),
+    "total": (17, 5.570),
 }
 
 
@@ -126,7 +135,7 @@ def rows(output):
 
 def test_groups_of_synthetic_block(tmp_path):
     table, netlist = write_case(tmp_path)
-    result = run(table, netlist, "--expect-total", "5.450")
+    result = run(table, netlist, "--expect-total", "5.570")
     assert result.returncode == 0, result.stderr
     found = rows(result.stdout)
     assert found == EXPECTED
@@ -142,7 +151,7 @@ def test_before_and_after(tmp_path):
     assert result.returncode == 0, result.stderr
     lines = {line.split("  ")[0]: line.split() for line in result.stdout.splitlines()[1:]}
     assert lines["clock-tree buffers"][-3:] == ["3.500", "1.750", "-1.750"]
-    assert lines["total"][-3:] == ["10.900", "5.450", "-5.450"]
+    assert lines["total"][-3:] == ["11.140", "5.570", "-5.570"]
 
 
 def test_truncated_table_fails(tmp_path):
@@ -196,6 +205,6 @@ def test_instance_missing_from_table_fails(tmp_path):
 
 def test_total_mismatch_fails(tmp_path):
     table, netlist = write_case(tmp_path)
-    result = run(table, netlist, "--expect-total", "5.470")
+    result = run(table, netlist, "--expect-total", "5.590")
     assert result.returncode == 1
-    assert "5.450 mW" in result.stderr
+    assert "5.570 mW" in result.stderr
