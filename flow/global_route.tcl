@@ -15,3 +15,17 @@ set_global_routing_layer_adjustment Metal5 0.15
 # (175 of the 202 nets that a fresh global route of t17a's tree gave TopMetal1 guides).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(DCE_CLOCK_TOP_LAYER)
+
+# No signal routing on Metal4 over the macros. The SRAMs run their supply pins upright on Metal4 with a macro
+# grid of Metal5 straps above, and leave gaps between them. In run8b the nets that cross the west macro column
+# went through those gaps and stopped the detailed router at about 1,900 violations (shorts and spacing
+# against VDD and VSS on Metal4, Via4 and Metal5 at x 320 to 420 um); TopMetal1 is the layer for crossing.
+# The pins are on Metal2 at the macros' edges, which the obstruction leaves free.
+set block [ord::get_db_block]
+set metal4 [[$block getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
