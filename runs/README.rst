@@ -146,6 +146,14 @@ flow's own reports unless the column says sign-off.
      - GRT-0116 after the repair buffers, 3 cells short by 1 to 3 tracks
      - not reached
      - 54.3% placed
+   * - ``run8b``
+     - ``make signoff`` from a clean checkout, stopped in detailed routing (``run8b.rst``)
+     - +0.052 ns after global route
+     - not reached
+     - not reached
+     - none (21.95%)
+     - 1,905 (router, pass 7)
+     - 54.3% placed
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
