@@ -148,7 +148,7 @@ flow's own reports unless the column says sign-off.
      - 54.3% placed
    * - ``run8b``
      - ``make signoff`` from a clean checkout, stopped in detailed routing (``run8b.rst``)
-     - +0.052 ns after global route
+     - not kept (folder reused)
      - not reached
      - not reached
      - none (21.95%)
