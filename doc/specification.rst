@@ -870,6 +870,12 @@ memory test's selections in front of the azimuth-sum macros, the horizontal trac
 there ran short by one to three after global routing's repair buffers (run8a), and 40% cleared that on the
 same tree (trial t20).
 
+Signal routing is barred from Metal4 over the macros by an obstruction the size of each macro, made at global
+routing (``flow/global_route.tcl``). The SRAMs run their supply pins upright on Metal4 and leave gaps between
+them, and in run8b the router took those gaps for nets crossing the west macro column and could not clear the
+shorts against the supply pins and the Metal5 macro grid (``runs/run8b.rst``). Such nets cross on TopMetal1.
+The macros' signal pins are on Metal2 at their edges, outside the obstruction's reach for pin access.
+
 Power grid
 ----------
 
