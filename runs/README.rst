@@ -154,6 +154,14 @@ flow's own reports unless the column says sign-off.
      - none (21.95%)
      - 1,905 (router, pass 7)
      - 54.3% placed
+   * - ``run8c``
+     - ``make signoff`` from a clean checkout, stopped after global route; its route tried in trial t20 (``run8c.rst``)
+     - not reached
+     - not reached
+     - not reached
+     - none (21.95%)
+     - 1,024 (router, pass 7, trial t20)
+     - 54.3% placed
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
