@@ -876,6 +876,13 @@ them, and in run8b the router took those gaps for nets crossing the west macro c
 shorts against the supply pins and the Metal5 macro grid (``runs/run8b.rst``). Such nets cross on TopMetal1.
 The macros' signal pins are on Metal2 at their edges, outside the obstruction's reach for pin access.
 
+TopMetal1's tracks are laid at 3.28 um (``flow/tracks.tcl``), its minimum width and spacing of 1.64 um each,
+not at the layer's pitch of 2.28 um, on which two neighbouring wires break the spacing rule. On the 2.28 um
+tracks the global router counted about 44% more room than the layer has, and where run8c's crossing nets packed
+the west macro column the detailed router stalled at about 750 TopMetal1 faults (``runs/run8c.rst``). On the
+3.28 um tracks the global router puts far fewer nets on TopMetal1 (demand 333 against 10,551 routing cells in
+run8c), and the crossing nets go round the columns on Metal2 to Metal5.
+
 Power grid
 ----------
 
