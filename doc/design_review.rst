@@ -6,7 +6,9 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 plans, and the design's own hazards. Each finding below has its failing case, its severity, the fix now in the
 specification and the test or run that covers it. The status column names the run in which that test or check
 passed. The final sign-off is the step ``signoff`` of run4, ``signoff run signoff/dce.toml`` on the released
-layout inside one ``make signoff`` from a clean checkout, recorded in ``runs/signoff.csv``.
+layout inside one ``make signoff`` from a clean checkout, recorded in ``runs/signoff.csv``. Rows DR-29 to DR-36
+belong to release 1.2, whose clean run, run8, did not sign off (setup and skew, ``runs/run8.rst``). Their status
+gives what run8's checks showed for each finding.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +284,7 @@ and run on the design, and the specification now states the outcome.
      - ``s_axis_tready`` stays high. Beats that arrive during the test are accepted and discarded, and no frame
        is sent.
      - bench runs ``workload`` (ten lines offered during a test) and ``two_blocks``; the ready check of every run
-     - open
+     - passed (run8's sign-off bench and gate-level runs: ten lines offered during a test, ready high throughout)
    * - DR-30
      - serious
      - ENABLE 0 reaches the core at bin 700 and the line runs on. If the test begins at bin 705 and the stream
@@ -292,7 +294,7 @@ and run on the design, and the specification now states the outcome.
        through the selection. The sample path's control state is cleared as it begins.
      - bench runs ``two_blocks`` (start in mid-line, stream stalled) and ``ambiguity`` (start after a block
        end), each followed by a frame equal to the expected one
-     - open
+     - passed (run8's sign-off bench; frames after a mid-line start and a block-end start equal the expected ones)
    * - DR-31
      - serious
      - Through the macros' BIST port the test bypasses the 838 functional input pins. An open ``A_ADDR[0]`` on
@@ -301,14 +303,14 @@ and run on the design, and the specification now states the outcome.
        accumulator. The BIST port stays tied off, so its untimed enable and clock pin stay out of use.
      - the planted-fault step with open input pins, on the RTL and the final netlist; the macros' input setup
        slack at placement with the selection (``scripts/macro_input_slack.tcl``)
-     - open
+     - passed for the test path (run8: planted faults with six open input pins flagged on RTL and final netlist; input setup slack at placement 1.074 ns against run7's 1.299 ns)
    * - DR-32
      - serious
      - Through the BIST port, ``A_BIST_CLK`` would stay on the register tree while the flow moves only ``A_CLK``
        to the early macro branch, so test reads would be credited with 2.1 ns of advance that they do not have.
      - Removed with DR-31. The BIST port and its clock pin stay tied off.
      - the clock report's macro pins; sign-off timing
-     - open
+     - passed (run8: 838 macro input pins timed on ``A_CLK``, ``A_BIST_*`` tied off; sign-off hold met)
    * - DR-33
      - serious
      - A frame held at ``m_axis`` keeps a unit busy, so a start never begins, and ENABLE 1 and every further
@@ -316,7 +318,7 @@ and run on the design, and the specification now states the outcome.
      - The wait is bounded at 32,768 cycles. A test that has not begun ends as NOT_STARTED and frees ENABLE and
        START.
      - bench run ``backpressure`` (start with a frame held, NOT_STARTED, ENABLE accepted, frame whole)
-     - open
+     - passed (run8's sign-off bench, run ``backpressure``)
    * - DR-34
      - moderate
      - A core reset during an access cuts it, so an assertion that no access is cut would fail in the plan's own
@@ -324,7 +326,7 @@ and run on the design, and the specification now states the outcome.
      - The specification states that a core reset may cut a test access, which is harmless because the
        memories then hold only test data.
      - bench run ``core_reset`` (reset in mid-test, ABORTED, then the scene's frame)
-     - open
+     - passed (run8's sign-off bench, run ``core_reset``)
    * - DR-35
      - moderate
      - Test enables left high by a register without reset would clock reads in an idle macro at up to 7.9 mW
@@ -332,7 +334,7 @@ and run on the design, and the specification now states the outcome.
      - The test registers are reset to idle and clock-gated, and an RTL assertion in each selection checks
        that the test's enables are low whenever the test does not own the macros.
      - sign-off power at the workload; gate-level runs from random starts
-     - open
+     - passed (run8: 46.919 mW at the workload against 47.0 mW; gate-level runs from three random starts and all ones pass)
    * - DR-36
      - moderate
      - With backgrounds of all zeros and 0x5555, bits 0 and 2 of a word always hold equal values, so state
@@ -341,4 +343,4 @@ and run on the design, and the specification now states the outcome.
      - Coverage is stated as coupling between words and between adjacent bits of one word, and the gap is
        written in the specification.
      - the planted-fault list and its step on the RTL and the final netlist
-     - open
+     - passed (run8: 88 faults of the list, none between equal bits of a word, on RTL and final netlist)

@@ -235,6 +235,11 @@ together. These are later than release 1.0's by 0.587 ns at the slow corner and 
 release 1.0 must follow the change, or the outputs, whose minimum budget is 0, can change inside a neighbour's
 hold window. The macros' own branch is inside the block and needs nothing from the chip.
 
+Run8, the clean run of release 1.2, is not released (``runs/run8.rst``). Its ``clk`` arrives at the flip-flops at
+2.883, 2.996 and 3.445 ns (earliest, mean, latest) at the slow corner and 1.186, 1.228 and 1.486 ns at the fast
+corner, 0.171 and 0.095 ns earlier in the mean than run7's, and its macros are clocked 1.531 to 2.108 ns and 0.574
+to 0.880 ns ahead. A chip built to release 1.1 must not take these figures until a release carries them.
+
 Port budgets
 ------------
 

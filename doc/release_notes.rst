@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a built-in test of its six SRAM macros. The test runs March C- on two data
+backgrounds through the macros' functional inputs at 115 MHz, is started and read over APB, and gives a result
+for each macro (:doc:`interface`, Memory test). The estimator's function, ports, pin order, outline, macro
+placement, clocks, modes and port budgets are those of release 1.1.
+
+Release 1.2 is not signed off and is not cut. Its clean run, run8, is one ``make signoff`` from a clean checkout
+of commit 34a8117 with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with
+nothing in the clone changed while it ran (``runs/run8.rst``). Sign-off failed on setup at the slow corner
+(-0.428 ns on four endpoints of the full-band multiplier) and on the skew goal (0.563 ns against 0.40 ns), so
+``signoff run --release`` was not run. Both misses, and the fast-corner skew (0.300 ns against 0.25 ns), stand
+in ``signoff/pending`` with their cause. Run8a, run8b and run8c, the clean runs before it, stopped in global and
+detailed routing (``runs/run8a.rst``, ``runs/run8b.rst``, ``runs/run8c.rst``). Release 1.1 stays the released
+layout.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL
+     - ``memory_bist`` in the core clock domain drives the macros' functional inputs through a 2:1 selection in
+       ``line_buffer`` and ``azimuth_accumulator``, compares each read in the registers that already capture
+       the macro output, and reports six flags and its cycle count. ``apb_registers`` has MEMORY_TEST and
+       MEMORY_RESULT. The start travels with the configuration and the result with the status. On a start
+       the sample input discards at once, and the sample path's control state is cleared as the test begins.
+       The macros' BIST port stays tied off.
+   * - Bench
+     - The memory test's scenes fold into the twelve runs: a passing test with beats offered during it, the
+       self-test, refused starts and ENABLE writes, starts in mid-line and after a block end, a start while a
+       frame is held, and each reset in mid-test. One unmapped offset of the ``apb`` run moved from 0x030,
+       now MEMORY_TEST, to 0x038.
+   * - Planted faults
+     - The project's own models of both macros carry one fault at a time from
+       ``tests/cases/memory_faults/faults.txt`` (88 faults). ``make memory-faults`` runs them on the RTL, in CI
+       and in ``make signoff``, and on the final netlist in ``make signoff``.
+   * - Clock tree
+     - A register branch's delay buffers stand beside the net's driver, delay buffers take part in the leaf
+       trim, the trim runs twice, early leaf drivers get the stages that sizing could not give, and the
+       balancer runs five passes (``runs/trials_1_2.rst``).
+   * - Global routing
+     - 40% of Metal3 is kept for the detailed router instead of 50% (``runs/run8a.rst``).
+   * - Project steps
+     - ``make macro-slack`` (setup slack into the macros' inputs) and ``make pin-faces`` (global-route usage in
+       front of the pin faces).
+
+Figures
+~~~~~~~
+
+.. list-table:: Run8 against run7 (release 1.1); sources in ``runs/run8.rst``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run8
+     - run7
+   * - memory test, cycles and planted faults
+     - 20,483 cycles; 88 of 88 faults on their own macro
+     - none
+   * - logic cells, buffers and ties aside
+     - 31,859
+     - 30,559 (release 1.0's count)
+   * - power at the workload, typical corner
+     - 46.919 mW
+     - 44.774 mW
+   * - worst setup and hold, sign-off
+     - -0.428 ns (missed) and +0.064 ns
+     - +0.142 and +0.046 ns
+   * - ``core_clk`` skew on the views, slow and fast
+     - 0.563 and 0.300 ns (missed)
+     - 0.363 and 0.187 ns
+   * - macro clock advance, slow and fast
+     - 1.531 and 0.574 ns at least
+     - 2.140 and 0.894 ns at least
+   * - static IR, default activity and workload
+     - 0.30% / 0.21% and 0.053% / 0.039%
+     - 0.53% / 0.43% and 0.05% / 0.04%
+   * - global route, DRC, LVS
+     - no overflow (23.87%), 0, pass
+     - no overflow (21.76%), 0, pass
+   * - scan chains
+     - 642 and 641 x 7
+     - 613 x 4 and 612 x 4
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Setup at the slow corner
+     - -0.428 ns on four endpoints of the full-band multiplier. Its gates lie on both sides of the west macro
+       column, and the nets that cross it go round the column (``signoff/pending``).
+   * - ``core_clk`` skew on the views
+     - 0.563 ns slow and 0.300 ns fast, against 0.40 and 0.25 ns, after 0.227 ns at the tree stage. With
+       TopMetal1's tracks at their legal 3.28 um pitch the global router puts 3 clock nets on TopMetal1 (run7:
+       24), so the clock wires that cross the macro columns go round them (``signoff/pending``).
+   * - Signal nets on TopMetal1
+     - 44 signal nets have TopMetal1 guides in run8's global route (run7: 184). The global router still does
+       not hold signal nets to Metal5.
+   * - Surviving mutants
+     - Five of the draw survive the bench: the two of release 1.0, which cannot change a port, and three in the
+       memory test's data bits, which the planted-fault step sees for two of them (``tb/README.rst``).
+   * - Memory test coverage
+     - Coupling between bits of one word that both backgrounds hold equal, data retention and other supply
+       voltages are not covered (:doc:`specification`, Memory test).
+   * - IR drop and power
+     - Static only, as in release 1.1.
+
 Release 1.1
 -----------
 

@@ -1161,7 +1161,7 @@ Clock tree
 clock-tree synthesis with a buffer at most every 100 um and leaves of at most eight sinks
 (``CTS_CLUSTER_SIZE``), which matches the fanout limit of 8 in the Liberty. Clock gating is written into the RTL
 through ``clock_gate``: 78 gates, 70 on ``core_clk`` and 8 on ``apb_clk``, each with its test enable on
-``scan_en``. The sub-look correlator has one operand gate per lane, because its lanes are placed 530 um apart
+``scan_en``, and 83 with release 1.2's memory test. The sub-look correlator has one operand gate per lane, because its lanes are placed 530 um apart
 and a shared gate set the latest arrivals of release 1.0. Only 228 register sinks (202 on ``core_clk``, 26 on
 ``apb_clk``) hang on the ungated clock nets, so about 95% of the 4,900 flip-flops are gated.
 
@@ -1289,6 +1289,10 @@ The lockup latch (``sg13g2_dllrq_1``, reset tied off) is transparent while the l
 the core register after it sees data that holds for half a period. Chain 7 thus ends in the core domain like the
 others. No chain ends on a synchronizer's first stage. Where a ``stage1`` register would end a chain, the last
 register of the chain that is not a first stage is moved to its end. The macros are not in the chains.
+
+Release 1.2's memory test adds 229 flip-flops, which the same stitching puts in the chains: 5,129 in all, in chains
+of 642 (chain 0) and 641, with the 312 APB registers leading chain 7 (run8, ``scan_chains.txt``), so a full load
+takes 642 shift cycles.
 
 ``scan_en`` also drives the test enable of every clock gate, so every gated clock runs while shifting.
 ``test_mode`` switches both reset synchronizers to their pins, so the tester holds or releases reset directly

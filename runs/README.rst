@@ -166,8 +166,8 @@ flow's own reports unless the column says sign-off.
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
-The layout picture ``layout.png`` is generated from the released GDS (run4 with its ECO), and
-``layout_run6.png`` and ``layout_run7.png`` in the same way from run6's and run7's GDS, by::
+The layout picture ``layout.png`` is generated from run8's GDS with its ECO (release 1.2, not cut), and
+``layout_run6.png`` and ``layout_run7.png`` (release 1.1) in the same way from run6's and run7's GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
        -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900

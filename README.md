@@ -4,13 +4,49 @@
 lines of 2,048 complex samples over AXI4-Stream, correlates every line with the one before it over 32-bin range
 blocks and an azimuth block of up to 1,024 pulses, resolves the PRF ambiguity from two range sub-looks, fits a
 weighted quadratic in range, and sends 64 centroids and three coefficients out over a 64-bit AXI4-Stream. It is
-configured over APB. The block is flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros
-and about 30,600 logic cells.
+configured over APB, which also starts a built-in test of the six SRAM macros and reads its result. The block is
+flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and about 31,900 logic cells.
 
 ![layout of dce](runs/layout.png)
 
-`runs/layout.png` is the released GDS (run4 with its ECO), drawn by `scripts/layout_picture.py` (command in
-`runs/README.rst`).
+`runs/layout.png` is run8's GDS with its ECO (release 1.2, not cut), drawn by `scripts/layout_picture.py`
+(command in `runs/README.rst`); release 1.1's is `runs/layout_run7.png`.
+
+## Release 1.2
+
+Release 1.2 adds a built-in test of the six SRAM macros: March C- on two data backgrounds, through the macros'
+functional inputs at 115 MHz, started and read over APB with a flag for each macro (`doc/interface.rst` and
+`doc/integration.rst`, Memory test). The estimator's function, ports, pin order, outline, macro placement,
+clocks, modes and port budgets are those of release 1.1.
+
+**Release 1.2 is not signed off and not cut.** Its clean run, run8, is one `make signoff` from a clean checkout
+of commit 34a8117, with `build/` linked to an empty folder, 8 threads, `SIGNOFF_ARGS=--record` and nothing in
+its clone changed while it ran. It routed without a fault, and sign-off failed on two figures: setup at the slow
+corner (-0.428 ns on 4 endpoints of the full-band multiplier) and the skew goal (0.563 ns against 0.40 ns).
+Both misses have one cause. The placement of the memory-test netlist put the full-band multiplier's gates
+on both sides of the west macro column, and the detailed router could not cross the column with them on
+TopMetal1 at its 2.28 um track pitch (run8b, run8c). With TopMetal1's tracks at their legal 3.28 um pitch, the
+global router sends the crossing signal and clock nets round the column instead. Both rows stand in
+`signoff/pending`, with the fast-corner skew (0.300 ns against 0.25 ns). The records are `runs/run8.rst`,
+`runs/run8a.rst`, `runs/run8b.rst` and `runs/run8c.rst`, and the placement and tree trials are in
+`runs/trials_1_2.rst`. Release 1.1 (below) remains the released layout.
+
+| Figure | Target of release 1.2 | run8 | run7 (release 1.1) | Source |
+|---|---|---|---|---|
+| memory test | all six macros in full, March C- on two backgrounds at 115 MHz through the functional inputs, a result per macro over APB | built and passing on RTL and netlists | none | `signoff`, bench and gatesim |
+| test length | the specification's count, printed by the bench and readable in MEMORY_RESULT | 20,483 cycles (`FIGURE memory_test_cycles`) | none | `signoff`, bench |
+| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run, on RTL, synthesized and final netlists | none | `make memory-faults`; `memory-faults-rtl` and `memory-faults-final` steps |
+| ports, pin order, outline | unchanged; die 2018.40 by 1345.68 um (goal at most 2,716,300 um2) | unchanged, 2,716,121 um2 | as run8 | `signoff`, goals; `check-pin-order` step |
+| cells | at most 62,000; utilization reported | 31,859 logic cells; 54.3% after placement | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
+| power at the workload, typical | at most 47.0 mW | 46.919 mW | 44.774 mW | `signoff`, power and goals |
+| setup and hold, both modes, every corner | at or above zero | **-0.428** / +0.064 ns (pending) | +0.142 / +0.046 ns | `signoff`, slack |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | **0.563 / 0.300 ns** (pending); 0.227 ns after the tree | 0.363 / 0.187 ns | `clock-report` step; `signoff`, goals |
+| static IR, default activity / workload, per rail | under 2% | 0.30% / 0.21%; 0.053% / 0.039% | 0.53% / 0.43%; 0.05% / 0.04% | `6_report.log`; `signoff`, ir |
+| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.531 / 0.574 ns minimum; 1.303 / 0.459 ns | 2.140 / 0.894 ns; 1.414 / 0.559 ns | `clock-report` step |
+| macro input setup slack at placement, slow, less 2.449 ns advance | read against run7's | 1.074 ns | 1.299 ns | `make macro-slack` |
+| latency, throughput | 5 cycles (at most 7) on RTL and netlists; 2,048 cycles a line | 5; 2,048 | 5; 2,048 | latency steps; `signoff`, bench |
+| scan | eight chains within one flip-flop, every new register in a chain, shifting on the final netlist | 642, 641 x 7 (5,129 flops) | 613 x 4, 612 x 4 | `check-floorplan` and `scan-sim` steps |
+| global route, DRC | no overflow, 0 | none (23.87%), 0 | none, 0 | `5_1_grt.log`; `signoff`, drc |
 
 ## Release 1.1
 
@@ -125,12 +161,14 @@ Yosys (with `read_slang`), Icarus Verilog, KLayout, Python 3 with pytest and Num
 
 | Command | What it does |
 |---|---|
-| `make ci` | test command: lock, design, bench, coverage and mutants by `signoff`, the model and pin-order tests, the latency bound on RTL, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | test command: lock, design, bench, coverage and mutants by `signoff`, the model and pin-order tests, the planted memory faults and the latency bound on RTL, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make final` | RTL to GDS (`build/flow/.../base/6_final.gds`) |
 | `make eco` | ECO on the routed database, written as the flow variant `eco` |
 | `make views` | hand-off views: GDS, LEF abstract, netlists, SPEF of each corner, Liberty of each mode and corner, SDC of each mode, pin order, the models' check against the block and a manifest |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/dce.toml` and the project's own checks |
 | `make clock-report`, `make lockup-report` | clock tree figures, and the lockup latch's paths in shift, on the views |
+| `make memory-faults` | the planted-fault step of the memory test on the RTL, or on a netlist with `NETLIST=` |
+| `make macro-slack`, `make pin-faces` | setup slack into the macros' inputs, and global-route usage in front of their pin faces |
 | `make clock-sinks`, `make ir-feed`, `make grid-current` | registers by clock arrival and by gate on a tree database (`SINKS_ROUTES=global` on fresh global routes); static drop under several feed models on the views, with the chip's straps' own drop; the worst local current of the routed base |
 
 `.ci/run` calls `make ci`. `THREADS` sets the thread count of every flow stage (8 by default). `build/` may be
@@ -142,4 +180,7 @@ The RTL is frozen at commit 1407f1c. The outline was derived from that netlist a
 (see `doc/specification.rst`, Floorplan). A later RTL change needs a reason from a report, a review or a failing
 test. The one change since, at commit 3fa3b2f, splits the sub-look correlator's operand gate into one
 gate per lane, because the clock-sink report showed the shared gate's registers on both lanes, 530 um apart,
-arriving latest (2.78 to 2.94 ns against a mean of 2.48 ns).
+arriving latest (2.78 to 2.94 ns against a mean of 2.48 ns). Release 1.2 adds the memory test
+(`rtl/memory_bist.sv` and the selections, compares and registers that serve it), which the release's plan asked
+for because neither a tester nor the system in orbit could test the macros; the outline was kept and not
+derived again.
