@@ -162,6 +162,14 @@ flow's own reports unless the column says sign-off.
      - none (21.95%)
      - 1,024 (router, pass 7, trial t20)
      - 54.3% placed
+   * - ``run8``
+     - ``make signoff`` from a clean checkout, ``SIGNOFF FAIL`` on slack and goals (``run8.rst``)
+     - -1.298 ns extracted, -0.428 ns sign-off after the ECO
+     - -11.258 ns extracted
+     - +0.064 ns sign-off
+     - none (23.87%, TopMetal1 counted)
+     - 0 (sign-off, drc)
+     - 697,670 um2 of cells (sign-off)
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
@@ -205,4 +213,10 @@ File                                 Copied from
 ``power-groups-run7.txt``            ``scripts/power_groups.py`` on run7's sign-off power run against run6's
 ``ir-feed-run7.txt``                 ``make ir-feed IR_ACTIVITY=default`` on run7's views, strap drop added
 ``signoff-release-run7.txt``         ``signoff run --release`` on run7's layout: the verdict of each check
+``macro-slack-run8a.txt``            ``make macro-slack`` on run7's and run8a's placed databases
+``clock-sinks-1-2.txt``              ``make clock-sinks`` on the tree databases of t18 to t20, run8a and run7
+``pin-faces-t18.txt``                ``make pin-faces`` on t18's and run7's tree databases
+``pin-faces-run8.txt``               ``make pin-faces`` on run8's tree database
+``power-groups-run8.txt``            ``scripts/power_groups.py`` on run8's sign-off power run against run7's
+``clock-report-run8.txt``            ``make clock-report`` on run8's views, run from the main checkout
 ==================================== ==========================================================================
