@@ -2,18 +2,19 @@ name,figure,value
 dce,bench_cycles,113906
 dce,bench_cycles_per_line,2048
 dce,bench_frame_cycles,11474
+dce,bench_memory_test_cycles,20483
 dce,bench_stream_end_ns,873730
 dce,bench_stream_start_ns,18986
-dce,cell_area_um2,669410
+dce,cell_area_um2,697668
 dce,core_area_um2,2.62716e+06
 dce,die_area_um2,2.71612e+06
-dce,excepted_endpoints,1669
+dce,excepted_endpoints,2082
 dce,exceptions,11
-dce,hold_slack_ns,0.046402
+dce,hold_slack_ns,0.063954
 dce,max_delays_ns,68.695
 dce,period_ns,8.695
-dce,power_mw,44.7738
-dce,setup_slack_ns,0.142435
-dce,synth_cells,38591
-dce,timed_endpoints,23022
-dce,wire_length_um,2.14046e+06
+dce,power_mw,46.9194
+dce,setup_slack_ns,-0.427813
+dce,synth_cells,40274
+dce,timed_endpoints,24304
+dce,wire_length_um,2.33804e+06

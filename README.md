@@ -133,7 +133,8 @@ Open items:
 with and without supplies, SPEF of each corner, Liberty models of `func` and `scan_shift` at each corner, SDC
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
-release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...); those of release 1.0
+release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run8's views, of
+release 1.2, which is not cut, name commit 34a8117 and database sha256 b9d40c1b...; those of release 1.0
 are run4's (manifest of commit 73f9e88, database sha256 f3ecc7b6...). `doc/integration.rst` says how the chip
 uses them.
 
