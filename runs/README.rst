@@ -219,4 +219,5 @@ File                                 Copied from
 ``pin-faces-run8.txt``               ``make pin-faces`` on run8's tree database
 ``power-groups-run8.txt``            ``scripts/power_groups.py`` on run8's sign-off power run against run7's
 ``clock-report-run8.txt``            ``make clock-report`` on run8's views, run from the main checkout
+``make-signoff-summary-run8.txt``    run8's ``build/signoff-steps/summary.txt`` and the step ``signoff``'s last line
 ==================================== ==========================================================================

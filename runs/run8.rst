@@ -2,7 +2,8 @@ Run run8: make signoff from a clean checkout, release 1.2
 =========================================================
 
 One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit 34a8117, with ``build/`` linked
-to an empty folder under ``/var/cache``, started at 07:43. Nothing in the clone changed while it ran. It is the
+to an empty folder under ``/var/cache``, started at 07:43 and ended at 09:54:53. Nothing in the clone changed
+while it ran. It is the
 fourth clean run of release 1.2: run8a stopped at global routing, run8b and run8c in detailed routing, and each
 gave the fix that the next one carries (``run8a.rst``, ``run8b.rst``, ``run8c.rst``). Commit 34a8117 holds the
 memory test's RTL, bench and planted-fault step, the tree changes of trials t19 and t20, 40% of Metal3 kept at
@@ -22,8 +23,36 @@ The step ``signoff`` ended with::
        fail setup/func/slow_1p08V_125C: -0.42781 ns (at least 0), ... 4 of 11179 endpoints miss, by 1.578 ns in all
        fail clock_skew_ns: 0.56256 (at most 0.4)
 
-``final``, ``eco`` and ``views`` passed; drc took 2,481 s and found 0 faults, and lvs passed. The project steps
-that follow the sign-off in ``make signoff`` are listed below as far as they had run.
+``final``, ``eco`` and ``views`` passed; drc took 2,481 s and found 0 faults, and lvs passed. Every project step
+after the sign-off passed (``runs/excerpts/make-signoff-summary-run8.txt``), and ``make signoff`` ended at 09:54:53
+with its exit status 2 from the failed sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Step
+     - Result
+     - Summary
+   * - fourstate-synth, fourstate-final
+     - pass
+     - ``FOURSTATE PASS`` on the synthesized and final netlists (725 s for the final one)
+   * - scan-sim
+     - pass
+     - ``SCAN PASS``, eight chains of 642 and 641
+   * - memory-faults-rtl, memory-faults-final
+     - pass
+     - ``MEMORY FAULTS PASS: the fault-free run and 88 faults, each flagged on its own macro alone`` on the RTL
+       and on the final netlist (build 54 s, runs 6 s)
+   * - latency-rtl, -synth, -final
+     - pass
+     - 5 cycles on each, bound 7
+   * - check-floorplan, check-placed, check-withdrawn, check-pin-order
+     - pass
+     - outline, chains, layers, no withdrawn macro, pin order unchanged
+   * - clock-report, lockup-report
+     - pass
+     - ``core_clk`` skew 0.563 ns slow and 0.300 ns fast, macro advance at least 1.531 and 0.574 ns
 
 Before and after
 ----------------
