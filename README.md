@@ -35,7 +35,7 @@ global router sends the crossing signal and clock nets round the column instead.
 |---|---|---|---|---|
 | memory test | all six macros in full, March C- on two backgrounds at 115 MHz through the functional inputs, a result per macro over APB | built and passing on RTL and netlists | none | `signoff`, bench and gatesim |
 | test length | the specification's count, printed by the bench and readable in MEMORY_RESULT | 20,483 cycles (`FIGURE memory_test_cycles`) | none | `signoff`, bench |
-| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run, on RTL, synthesized and final netlists | none | `make memory-faults`; `memory-faults-rtl` and `memory-faults-final` steps |
+| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run, on RTL and final netlist (run8's steps) and on run8a's synthesized netlist of the same RTL | none | `make memory-faults`; `memory-faults-rtl` and `memory-faults-final` steps |
 | ports, pin order, outline | unchanged; die 2018.40 by 1345.68 um (goal at most 2,716,300 um2) | unchanged, 2,716,121 um2 | as run8 | `signoff`, goals; `check-pin-order` step |
 | cells | at most 62,000; utilization reported | 31,859 logic cells; 54.3% after placement | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
 | power at the workload, typical | at most 47.0 mW | 46.919 mW | 44.774 mW | `signoff`, power and goals |
