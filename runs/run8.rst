@@ -11,8 +11,14 @@ global routing, the Metal4 obstruction over the macros and TopMetal1 tracks at 3
 
 The run routed without a fault, and sign-off failed on two figures: setup at the slow corner and the skew goal.
 A second sign-off of the same layout from commit 58589c2, which adds ``signoff/pending`` with both
-misses and the fast-corner skew, was started from a clone of that commit on the same build folder (``--out`` of
-its own); its verdict is given below when it has one.
+misses and the fast-corner skew, run from a clone of that commit on the same build folder (``--out`` of its
+own), gave::
+
+   SIGNOFF FAIL dce (not signed off): 29 passed; failed: record; open: slack, goals; not applicable: rebuilt, levels
+
+Slack and goals are open under the pending rows. Record failed because 58589c2's ``runs/signoff.csv`` still held
+run7's figures (power, cell area, wire length, setup and the new ``bench_memory_test_cycles`` among them); run8's
+own ``--record`` output was committed after it, in 1b993e6. No sign-off was run from a later commit.
 
 Steps
 -----
