@@ -835,6 +835,22 @@ macros and 20 um past them:
 The gaps carry the sample bus up to channel X and the macros' side wiring. Beside channel X and the south band
 they stay open. The macro power grid keeps a further 2 um halo.
 
+Multiplier fence
+~~~~~~~~~~~~~~~~
+
+The full-band correlator's multiplier is held in channel X by an inclusive placement region
+(``flow/fences.tcl``). Its members are every register whose name matches ``DCE_FENCE_REGISTERS``
+(``u_fb_correlator.g_lane*``: the operand, carry-save tree and output registers) and every gate in their data
+cones back to the next register. The region spans x = 100.8 to 800.6 um and y = 850.5 to 1084.9 um, which is
+the middle 240 um of channel X snapped to the rows and sites. Its members fill 34% of it, below the 45% that the
+script allows (``DCE_FENCE_DENSITY``). Other cells may also be placed inside.
+
+Without the fence, the memory-test netlist's placement split the carry-save tree across the west macro column
+(run8: 1,728 tree gates in channel X and 1,957 in the south band). Tree nets and the tree's clock leaves then
+crossed the column round its east end, because signals have no vertical layer over the macros. Setup at the
+slow corner missed by 0.428 ns on the tree registers, and their clock arrived 0.45 ns after the median.
+With the fence, the tree stays in channel X, and its products leave the channel by the spine.
+
 Pins
 ~~~~
 

@@ -41,6 +41,13 @@ export MACRO_PLACEMENT_TCL = $(DCE_FLOW)/macros.tcl
 export DCE_CHANNEL_X = 350
 export DCE_COLUMN_GAP = 50
 export DCE_HALO = 20
+# the full-band multiplier's registers and the gates between them, fenced in channel X (flow/fences.tcl)
+export DCE_FENCE_REGISTERS = u_fb_correlator.g_lane*
+export DCE_FENCE_WEST = 34
+export DCE_FENCE_EAST = 734
+export DCE_FENCE_HEIGHT = 240
+export DCE_FENCE_DENSITY = 0.45
+export DCE_FENCE_TYPE = INCLUSIVE
 export POST_MACRO_PLACE_TCL = $(DCE_FLOW)/pins.tcl
 export TAPCELL_TCL = $(DCE_FLOW)/rows.tcl
 export PDN_TCL = $(DCE_FLOW)/pdn.tcl

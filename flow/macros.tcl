@@ -71,3 +71,4 @@ foreach {lx ux} [list $core_lx $west_x [expr {$east_x + $bank_width}] $core_ux] 
     create_blockage -region [list $lx [expr {$a_y - $mouth}] $ux $core_uy] -soft
     create_blockage -region [list $lx [expr {$c_y - $mouth}] $ux [expr {$b_top + $mouth}]] -soft
 }
+source $::env(DCE_FLOW)/fences.tcl
