@@ -84,7 +84,12 @@ foreach clock {core_clk apb_clk} {
             set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             set count [expr {int(round($wanted / $::stage))}]
             for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+                # Each buffer goes in between the last one and the loads. Buffers that drive one pin beside them
+                # are the smaller cell, which gives the same stage for less power, and the last one in front of
+                # a register net keeps its size for the registers' wires.
+                set master [expr {$index == $count - 1 && [string match registers:* $input] ? $buffer_master
+                    : $::env(DCE_CLOCK_CHAIN_BUFFER)}]
+                insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
                     -location $location -buffer_name ${::clock_prefix}_${clock}_$inserted -net_name ${::clock_prefix}_${clock}_net_$inserted
                 incr inserted
             }

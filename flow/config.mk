@@ -76,6 +76,7 @@ export DCE_CLOCK_LEAF_SLEW = 0.10
 export DCE_CLOCK_TREE_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export DCE_CLOCK_TREE_SLEW = 0.08
 export DCE_CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export DCE_CLOCK_CHAIN_BUFFER = sg13g2_buf_1
 export DCE_CLOCK_DELAY_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export DCE_CLOCK_DELAY_STAGE = 0.13
 export DCE_CLOCK_BALANCE_PASSES = 5

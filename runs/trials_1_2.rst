@@ -126,3 +126,113 @@ a register branch stood at its first register, so the wires to the others grew b
 the balancer leaves a branch up to half a stage (0.065 ns) short of its latest sibling, and these residues add up
 from the leaves to the root, which is why further passes kept bringing the bulk closer to the latest branch.
 Five passes add 0.13 ns of insertion delay at the slow corner.
+
+Trials t23 and t24: after run8
+------------------------------
+
+Run8 missed setup on the full-band multiplier's tree registers and the skew goal on the same registers' clock
+(``run8.rst``). Its placed database showed the cause: the operand registers ``a_*`` and ``c_*`` sat in channel X,
+but the carry-save tree between them and its stage registers were split across the west macro column, with
+1,728 tree gates in channel X and 1,957 in the south band. The worst path ran from ``c_imag[1]`` in channel X
+through a gate at (400, 299) um in the south band to a buffer in the spine at (980, 457) um and back west. The
+latest clock sinks were the tree registers north of the column (up to 3.445 ns against a median of 2.989 ns),
+whose leaf nets came from the south, round the column's east end on Metal4 and Metal5. Signals have no vertical
+layer over the macros since the Metal4 obstruction of run8b, so every such net goes round.
+
+Both trials ran in scratch clones of 41de419 (``/var/cache`` folders ``dce-t23`` and ``dce-t24``).
+
+t23 opened the signal range to TopMetal1 at global routing, on run8's tree database, to let the crossing nets
+go straight over the column. TopMetal1 demand rose from 333 to 2,544 routing cells without overflow, and the
+detailed router converged. The flow's final report still gave -0.68 ns (run8: -0.69 ns) on the same path,
+whose long legs run east and west to the spine rather than across the column. Routing cannot mend that
+placement, so t23 was stopped before its ECO.
+
+t24 fenced the multiplier in channel X (``flow/fences.tcl``) and ran from run8's synthesized netlist through
+floorplan, placement, tree, routing and ECO. The placer's region support needed two corrections first. It
+counts 59,058 um2 of fixed area in any region, whatever its size (``GPL-0017``, 310 dummy instances, the same
+for a 100 by 100 um box), so a 500 by 175 um fence failed at 226% utilization (``GPL-0301``). A fence not
+snapped to the rows and sites left 7 members hanging over its edge (``DPL-0008``, ``DPL-0033``). The fence
+that ran spans 700 by 234 um, and its 250 registers and 4,138 gates fill 34% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - t24
+     - run8
+   * - tree gates in channel X and in the south band (``3_5_place_dp.odb``)
+     - 3,707 and 0
+     - 1,728 and 1,957
+   * - macro input setup slack at placement (``make macro-slack``)
+     - 1.031 ns, ``u_fb_bank1`` ``A_BM``
+     - 1.074 ns, ``u_acc_ping`` ``A_BM``
+   * - skew after the tree, placement parasitics (``make clock-sinks``)
+     - 0.248 ns, mean 3.280 ns
+     - 0.227 ns, mean 2.960 ns
+   * - balancing delay buffers (``4_1_cts.odb``)
+     - 530
+     - 407
+   * - global route (``5_1_grt.log``)
+     - no overflow, 2,990,080 um
+     - no overflow, 3,080,246 um
+   * - detailed route (``5_2_route.log``)
+     - 0 violations after 7 iterations
+     - 0 violations after 7 iterations
+   * - setup and hold at the slow corner before the ECO, extracted (``6_0_eco.log``)
+     - +0.206 and +0.218 ns
+     - -1.298 and +0.233 ns
+   * - core_clk skew before the ECO, extracted (``make clock-sinks``)
+     - 0.326 ns slow, 0.150 ns fast
+     - 0.563 ns slow, 0.300 ns fast (hand-off views)
+
+The fence cost the tree 0.32 ns of insertion delay and 123 delay buffers. The latest branch, which the
+balancer raises every other branch to, is the multiplier's tree gate in both runs (one to three delay buffers
+on its registers' paths, against up to 13 elsewhere). ``flow/pre_cts.tcl`` puts each clock gate beside the
+register nearest its registers' median, which is now in the middle of the fence, about 400 um west of run8's
+spot. The gate's clock arrives at 1.907 ns instead of 1.608 ns, while its subtree still takes 1.35 ns.
+
+``signoff run --only slack,power,goals,clocks`` on t24's layout (``/var/cache/dce-t24-so``) gave setup
++0.207 ns, hold +0.055 ns and ``clock_skew_ns`` 0.356 ns, and power 47.128 mW against 47.0 mW. By
+``scripts/power_groups.py`` against run8, balancing buffers took +0.421 mW, tree buffers +0.311 mW and hold
+cells +0.048 mW, and other logic -0.393 mW and registers -0.174 mW. The slack item failed only on the pending
+row of 41de419, which the clone still held.
+
+Trials t25 to t29: clock power
+------------------------------
+
+Each ran from t24's placed database (byte-identical to run9's), with one change, and was judged after the tree
+by ``make clock-sinks`` and by the clock group of ``report_power`` at the default activity (typical corner,
+placement parasitics, the flow's own estimate and not a sign-off figure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Trial
+     - skew after the tree
+     - delay buffers
+     - clock power estimate
+   * - t24, as committed
+     - 0.248 ns
+     - 518
+     - 12.7 mW
+   * - t25, every delay buffer ``sg13g2_buf_1``
+     - 0.314 ns
+     - 518
+     - 11.7 mW
+   * - t26, three balancing passes
+     - 0.321 ns
+     - 510
+     - 12.9 mW
+   * - t27, ``sg13g2_buf_1`` where a delay buffer drives one pin beside it
+     - 0.291 ns
+     - 506
+     - 12.0 mW
+
+A ``sg13g2_buf_1`` that drives the next buffer of a chain gives the same stage as a ``sg13g2_buf_2`` (0.121 ns
+against 0.120 ns mean at the slow corner), for less internal power. t27 keeps ``sg13g2_buf_2`` where the
+chain's last buffer drives a register net. t28 and t29 tried the flow's ``RECOVER_POWER`` at global routing
+(100% and 50%); both stopped at its ``report_power``, which needs a scene with two corners loaded
+(``STA-0103``), and ``repair_timing -recover_power`` on t24's routed database crashed. t27's change went into
+run9, with its skew the open risk against 0.40 ns.
