@@ -1197,9 +1197,13 @@ there. Smaller cells on the branches made each gated subtree's arrivals follow i
 The tree builder balances each gate as one sink with latency buffers of its own, on its delay model. Those
 buffers are removed. The tree is then balanced from the registers up on measured arrivals at the slow corner:
 below every tree cell, each branch (a buffer, a gate, or the registers on the cell's own net) is brought to its
-latest sibling's mean arrival by a chain of ``sg13g2_buf_2`` at the branch's input, one for each 0.13 ns short.
+latest sibling's mean arrival by a chain of buffers at the branch's input, one for each 0.13 ns short.
 The chain of a branch made of registers stands beside the net's driver, so the registers' wires keep their
-length. Each subtree is balanced before its parent compares it with its siblings, so the delay goes in once, at
+length. Its last buffer, which drives those wires, is an ``sg13g2_buf_2``, and every other buffer of a chain
+drives one pin beside it and is an ``sg13g2_buf_1`` (``DCE_CLOCK_CHAIN_BUFFER``). That stage is as long
+(0.121 ns against 0.120 ns mean at the slow corner) for less internal power: with the multiplier fence the
+tree carried about 520 delay buffers, and the block was 0.128 mW over its power limit with ``sg13g2_buf_2``
+throughout (trials t24 and t27 in ``runs/trials_1_2.rst``). Each subtree is balanced before its parent compares it with its siblings, so the delay goes in once, at
 the highest point that covers the imbalance, which is above the gate wherever a gated subtree is early as a
 whole. Five passes settle the chains: on run8's placement the third pass still delayed 18 branches, the fourth
 11 and the fifth 3, and the tree ended at 0.227 ns of skew after five passes against 0.264 ns after three
