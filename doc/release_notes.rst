@@ -43,10 +43,15 @@ Changes
      - The project's own models of both macros carry one fault at a time from
        ``tests/cases/memory_faults/faults.txt`` (88 faults). ``make memory-faults`` runs them on the RTL, in CI
        and in ``make signoff``, and on the final netlist in ``make signoff``.
+   * - Placement
+     - The full-band multiplier's registers and the gates between them are fenced in channel X
+       (``flow/fences.tcl``), so its carry-save tree no longer splits across the west macro column
+       (``runs/trials_1_2.rst``, t24).
    * - Clock tree
      - A register branch's delay buffers stand beside the net's driver, delay buffers take part in the leaf
        trim, the trim runs twice, early leaf drivers get the stages that sizing could not give, and the
-       balancer runs five passes (``runs/trials_1_2.rst``).
+       balancer runs five passes. Delay buffers that drive one pin beside them are ``sg13g2_buf_1``
+       (``runs/trials_1_2.rst``, t18 to t20 and t27).
    * - Global routing
      - 40% of Metal3 is kept for the detailed router instead of 50% (``runs/run8a.rst``).
    * - Project steps
