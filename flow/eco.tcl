@@ -58,8 +58,13 @@ global_route -start_incremental
 
 # Every net over a slew or capacitance limit once routed gets a strong buffer beside its driver. These are
 # long wires that detour round the macro columns, which the repair's Steiner estimate cannot see.
+# Sign-off's extraction read one net 0.3% over the slow corner's slew limit where the flow's read it 3.4% under
+# (run9: 2.514 against 2.424 ns, an sg13g2_xnor2_1 driving 430 um), so a net counts as overloaded from
+# DCE_ECO_SLEW_GUARD percent under the limit.
+set_max_transition [expr {$::env(DCE_ECO_SLEW_LIMIT) * (1 - $::env(DCE_ECO_SLEW_GUARD) / 100.0)}] [current_design]
 set violators $::env(REPORTS_DIR)/6_0_eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+set_max_transition $::env(DCE_ECO_SLEW_LIMIT) [current_design]
 set overloaded {}
 set stream [open $violators]
 while {[gets $stream line] >= 0} {
@@ -130,6 +135,9 @@ foreach name [lsort [dict keys $far_sinks]] {
     utl::info FLW 954 "[llength $pins] registers on $name buffered beside [get_full_name [lindex $pins 0]]"
     incr count
 }
+
+# the clock's branches trimmed on the extracted wires, ahead of the repair so that hold sees the final tree
+source $::env(DCE_FLOW)/clock_trim.tcl
 
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes

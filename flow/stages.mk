@@ -14,6 +14,14 @@ export DCE_ECO_SETUP_MARGIN ?= 0.15
 export DCE_ECO_HOLD_MARGIN ?= 0.05
 export DCE_ECO_BUFFER ?= sg13g2_buf_8
 export DCE_ECO_CLOCK_REACH ?= 300
+# the clock trim of flow/clock_trim.tcl: registers end within this many ns of their clock's mean at the slow corner
+export DCE_ECO_CLOCK_WINDOW ?= 0.15
+export DCE_ECO_CLOCK_ROUNDS ?= 6
+# register clock pins over this slew at the slow corner get a larger driver (sign-off: 150 ps at typical)
+export DCE_ECO_CLOCK_SLEW ?= 0.22
+# the slow Liberty's max_transition, and how far under it a net counts as overloaded, in percent
+export DCE_ECO_SLEW_LIMIT ?= 2.5074
+export DCE_ECO_SLEW_GUARD ?= 5
 # 95% of the macros' 64 fF output limit, in pF
 export DCE_ECO_MACRO_CAP ?= 0.0608
 

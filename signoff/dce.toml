@@ -14,7 +14,7 @@ gds = "$results/eco/6_final.gds"
 [frozen]
 start = "$results/base/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO only buffers and resizes against the extracted wires, and leaves the ports and the outline; the clock tree is left out because registers over 300 um from their clock buffer get a buffer of their own"
+reason = "the ECO only buffers and resizes against the extracted wires, and leaves the ports and the outline; the clock tree is left out because registers over 300 um from their clock buffer get a buffer of their own, and the clock trim adds delay buffers at early leaf drivers, removes delay buffers from the chains of late registers and sizes up drivers of registers whose clock slew is high"
 
 # scan ports: 40% of their clock's period each way; chain 7 starts in the apb domain
 [[timing.port]]
