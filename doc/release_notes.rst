@@ -54,6 +54,10 @@ Changes
        (``runs/trials_1_2.rst``, t18 to t20 and t27).
    * - Global routing
      - 40% of Metal3 is kept for the detailed router instead of 50% (``runs/run8a.rst``).
+   * - ECO
+     - The clock is trimmed on the extracted wires (``flow/clock_trim.tcl``): early leaf drivers get a delay
+       buffer, late registers lose a delay buffer of their chain, and drivers of registers whose clock slew is
+       high go up one size. Nets count as overloaded from 5% under the slew limit (``runs/run9.rst``).
    * - Project steps
      - ``make macro-slack`` (setup slack into the macros' inputs) and ``make pin-faces`` (global-route usage in
        front of the pin faces).

@@ -1213,8 +1213,25 @@ and a leaf driver that its slew keeps from shrinking and that is still early by 
 missing stages at its input (``flow/clock_branches.tcl``). These last steps came with release 1.2, whose
 memory test moved the placement: the tree of release 1.1's scripts reached 0.358 ns at the slow corner after
 the tree stage (trial t18), against 0.269 ns with them (trial t19, same placement). The clock nets route up to TopMetal1 (Routing layers), so that
-the routed tree keeps the balance that the placement estimate gave it; balancing again in the ECO on the
-extracted arrivals was tried and left out.
+the routed tree keeps most of the balance that the placement estimate gave it.
+
+The ECO trims the tree once more on the extracted wires (``flow/clock_trim.tcl``), because a chain of
+``sg13g2_buf_1`` delay buffers routes slower than its placement estimate, by 0.01 to 0.02 ns a stage at the slow
+corner: on run9's routed base the branches with the longest chains ended latest and those with none earliest,
+and the slow skew rose from 0.291 ns after the tree to 0.466 ns. At the slow corner the trim brings every
+``core_clk`` and ``apb_clk`` register to within ``DCE_ECO_CLOCK_WINDOW`` (0.15 ns) of its clock's mean. A leaf
+driver whose earliest register is below the window gets one ``sg13g2_buf_2`` at its input for each round in
+which its latest register stays inside the window after the stage. A register above the window loses the lowest
+delay buffer of a chain on its clock path whose stage, taken off, leaves every register below it inside the
+window. The next cell of the chain then takes its input from the removed buffer's input net. In a round, no
+buffer is chosen above a register that an earlier choice already moves. Making the chain buffers
+``sg13g2_buf_2`` in place of removing them gained only 0.005 to 0.01 ns each. Removing a buffer changes
+the pins of one net and adds no new net, where the balancing in the ECO of release 1.1's trials added 99 to 116
+buffers whose new nets were timed on placement estimates and then missed hold (t13,
+``runs/tree_trials_1_1.rst``). Last, a driver of registers whose clock slew is over 0.22 ns at the slow corner
+goes up one size: sign-off allows 150 ps at the typical corner, and on run9's views 0.308 ns at the slow corner
+read 0.182 ns there. On run9's base (trial t30) the trim added 12 buffers and removed 27, and the views read
+0.304 ns of skew at the slow corner and 0.155 ns at the fast corner (``runs/run9.rst``).
 
 .. list-table:: Clock arrival at the registers on the hand-off views (``make clock-report``)
    :header-rows: 1
