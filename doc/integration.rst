@@ -235,10 +235,13 @@ together. These are later than release 1.0's by 0.587 ns at the slow corner and 
 release 1.0 must follow the change, or the outputs, whose minimum budget is 0, can change inside a neighbour's
 hold window. The macros' own branch is inside the block and needs nothing from the chip.
 
-Run8, the clean run of release 1.2, is not released (``runs/run8.rst``). Its ``clk`` arrives at the flip-flops at
-2.883, 2.996 and 3.445 ns (earliest, mean, latest) at the slow corner and 1.186, 1.228 and 1.486 ns at the fast
-corner, 0.171 and 0.095 ns earlier in the mean than run7's, and its macros are clocked 1.531 to 2.108 ns and 0.574
-to 0.880 ns ahead. A chip built to release 1.1 must not take these figures until a release carries them.
+Release 1.2 moves the arrivals (run10, ``runs/run10.rst``). Its ``clk`` arrives at the flip-flops at 3.252,
+3.389 and 3.557 ns (earliest, mean, latest) at the slow corner and 1.328, 1.394 and 1.483 ns at the fast corner,
+0.222 and 0.071 ns later in the mean than release 1.1's (run7), because the multiplier fence made the feedback
+multiplier's gate the latest branch of the tree. ``pclk`` arrives at 0.948, 0.983 and 1.034 ns and 0.391, 0.406
+and 0.426 ns, within 0.003 ns of run7's in the mean. The macros are clocked 2.423 to 2.677 ns and 0.990 to
+1.101 ns ahead. A chip whose tree was built for release 1.1 must reach ``clk`` 0.222 ns (slow) and 0.071 ns
+(fast) earlier for release 1.2; ``pclk`` needs no change.
 
 Port budgets
 ------------

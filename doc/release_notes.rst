@@ -9,14 +9,11 @@ backgrounds through the macros' functional inputs at 115 MHz, is started and rea
 for each macro (:doc:`interface`, Memory test). The estimator's function, ports, pin order, outline, macro
 placement, clocks, modes and port budgets are those of release 1.1.
 
-Release 1.2 is not signed off and is not cut. Its clean run, run8, is one ``make signoff`` from a clean checkout
-of commit 34a8117 with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with
-nothing in the clone changed while it ran (``runs/run8.rst``). Sign-off failed on setup at the slow corner
-(-0.428 ns on four endpoints of the full-band multiplier) and on the skew goal (0.563 ns against 0.40 ns), so
-``signoff run --release`` was not run. Both misses, and the fast-corner skew (0.300 ns against 0.25 ns), stand
-in ``signoff/pending`` with their cause. Run8a, run8b and run8c, the clean runs before it, stopped in global and
-detailed routing (``runs/run8a.rst``, ``runs/run8b.rst``, ``runs/run8c.rst``). Release 1.1 stays the released
-layout.
+Release 1.2 is not cut yet. Its clean run is run10, one ``make signoff`` from a clean checkout of commit 2702cbf
+with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with nothing in the clone
+changed while it ran (``runs/run10.rst``). At this commit its sign-off had passed every check that had ended,
+with drc, goals, faults and record still running. Run9 and run8, the clean runs before it, failed sign-off
+(``runs/run9.rst``, ``runs/run8.rst``). Release 1.1 stays the released layout.
 
 Changes
 ~~~~~~~
@@ -65,36 +62,36 @@ Changes
 Figures
 ~~~~~~~
 
-.. list-table:: Run8 against run7 (release 1.1); sources in ``runs/run8.rst``
+.. list-table:: Run10 against run7 (release 1.1); sources in ``runs/run10.rst``
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - run8
+     - run10
      - run7
    * - memory test, cycles and planted faults
-     - 20,483 cycles; 88 of 88 faults on their own macro
+     - 20,483 cycles; 88 of 88 on the RTL (run10's final-netlist step not run at this commit)
      - none
    * - logic cells, buffers and ties aside
-     - 31,859
+     - 31,859 (run8's synthesis, repeated byte for byte)
      - 30,559 (release 1.0's count)
    * - power at the workload, typical corner
-     - 46.919 mW
+     - 46.126 mW
      - 44.774 mW
    * - worst setup and hold, sign-off
-     - -0.428 ns (missed) and +0.064 ns
+     - +0.394 and +0.055 ns (t31, the same ECO on the same base); run10's slack check passed
      - +0.142 and +0.046 ns
    * - ``core_clk`` skew on the views, slow and fast
-     - 0.563 and 0.300 ns (missed)
+     - 0.304 and 0.155 ns
      - 0.363 and 0.187 ns
    * - macro clock advance, slow and fast
-     - 1.531 and 0.574 ns at least
+     - 2.423 and 0.990 ns at least
      - 2.140 and 0.894 ns at least
    * - static IR, default activity and workload
-     - 0.30% / 0.21% and 0.053% / 0.039%
+     - 0.20% / 0.32% and run10's ir check passed
      - 0.53% / 0.43% and 0.05% / 0.04%
    * - global route, DRC, LVS
-     - no overflow (23.87%), 0, pass
+     - no overflow (23.05%), drc running, pass
      - no overflow (21.76%), 0, pass
    * - scan chains
      - 642 and 641 x 7
@@ -109,16 +106,10 @@ Open items of release 1.2
 
    * - Item
      - Figure and reason
-   * - Setup at the slow corner
-     - -0.428 ns on four endpoints of the full-band multiplier. Its gates lie on both sides of the west macro
-       column, and the nets that cross it go round the column (``signoff/pending``).
-   * - ``core_clk`` skew on the views
-     - 0.563 ns slow and 0.300 ns fast, against 0.40 and 0.25 ns, after 0.227 ns at the tree stage. With
-       TopMetal1's tracks at their legal 3.28 um pitch the global router puts 3 clock nets on TopMetal1 (run7:
-       24), so the clock wires that cross the macro columns go round them (``signoff/pending``).
    * - Signal nets on TopMetal1
-     - 44 signal nets have TopMetal1 guides in run8's global route (run7: 184). The global router still does
-       not hold signal nets to Metal5.
+     - The global router still does not hold signal nets to Metal5: run10's global route shows a TopMetal1
+       demand of 3,170 (run8: 333, run7: 8,771). Trial t23, which opened Metal2 to TopMetal1 to signals
+       outright, did not improve setup (``runs/trials_1_2.rst``).
    * - Surviving mutants
      - Five of the draw survive the bench: the two of release 1.0, which cannot change a port, and three in the
        memory test's data bits, which the planted-fault step sees for two of them (``tb/README.rst``).

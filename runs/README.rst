@@ -170,12 +170,55 @@ flow's own reports unless the column says sign-off.
      - none (23.87%, TopMetal1 counted)
      - 0 (sign-off, drc)
      - 697,670 um2 of cells (sign-off)
+   * - ``t23``, ``t24`` to ``t29``
+     - t23 to detailed routing on run8's tree; t24 to GDS, ECO and sign-off of slack, power, goals and clocks;
+       t25 to t29 tree stage (``trials_1_2.rst``)
+     - -0.68 ns flow (t23); +0.206 ns extracted, +0.207 ns sign-off (t24)
+     - not recorded
+     - +0.055 ns sign-off (t24)
+     - none (t23, t24)
+     - 0 (router, t24)
+     - not recorded
+   * - ``run9a``
+     - ``make signoff`` from a clean checkout of 331f2f2, stopped in the ECO (``run9.rst``)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 54.3% placed
+   * - ``run9``
+     - ``make signoff`` from a clean checkout of 25b7548, stopped in sign-off's drc after electrical and clocks
+       failed (``run9.rst``)
+     - +0.369 ns extracted; slack passed in sign-off
+     - 0 extracted
+     - +0.045 ns extracted (fast); slack passed in sign-off
+     - none (23.05%, TopMetal1 counted)
+     - 0 (router); sign-off drc not finished
+     - not recorded
+   * - ``run10``
+     - ``make signoff`` from a clean checkout of 2702cbf (``run10.rst``)
+     - +0.369 ns extracted; slack passed in sign-off
+     - 0 extracted
+     - +0.045 ns extracted (fast); slack passed in sign-off
+     - none (23.05%, TopMetal1 counted)
+     - 0 (router); sign-off drc see ``run10.rst``
+     - run9's
+   * - ``t30``, ``t31``
+     - ECO, views and sign-off of slack, power, clocks, frozen (and electrical, t31) on run9's base (``run9.rst``)
+     - +0.397 ns (t30), +0.394 ns (t31) sign-off
+     - 0
+     - +0.055 ns sign-off
+     - run9's
+     - 0 (router)
+     - run9's
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
-The layout picture ``layout.png`` is generated from run8's GDS with its ECO (release 1.2, not cut), and
-``layout_run6.png`` and ``layout_run7.png`` (release 1.1) in the same way from run6's and run7's GDS, by::
+The layout picture ``layout.png`` is generated from run10's GDS with its ECO (release 1.2), and
+``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png`` (release 1.1) in the same way from run8's,
+run6's and run7's GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
        -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900
@@ -220,4 +263,10 @@ File                                 Copied from
 ``power-groups-run8.txt``            ``scripts/power_groups.py`` on run8's sign-off power run against run7's
 ``clock-report-run8.txt``            ``make clock-report`` on run8's views, run from the main checkout
 ``make-signoff-summary-run8.txt``    run8's ``build/signoff-steps/summary.txt`` and the step ``signoff``'s last line
+``clock-report-run9.txt``            ``make clock-report`` on run9's views, run by hand after run9 was stopped
+``macro-slack-run9.txt``             ``make macro-slack`` on run9's placed database (run10's is the same file)
+``pin-faces-run9.txt``               ``make pin-faces`` on run9's tree database (run10's is the same file)
+``clock-report-run10.txt``           ``make clock-report`` on run10's views, run from the main checkout
+``power-groups-run10.txt``           ``scripts/power_groups.py`` on run10's sign-off power run
+``shared-databases-run9-run10.txt``  sha256 of every base-variant result of run9 and run10
 ==================================== ==========================================================================

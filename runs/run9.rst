@@ -1,5 +1,5 @@
 Run run9: make signoff from a clean checkout, release 1.2, and ECO trials t30 and t31
-====================================================================================
+=====================================================================================
 
 Runs before it
 --------------

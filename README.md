@@ -9,8 +9,8 @@ flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and 
 
 ![layout of dce](runs/layout.png)
 
-`runs/layout.png` is run8's GDS with its ECO (release 1.2, not cut), drawn by `scripts/layout_picture.py`
-(command in `runs/README.rst`); release 1.1's is `runs/layout_run7.png`.
+`runs/layout.png` is run10's GDS with its ECO (release 1.2), drawn by `scripts/layout_picture.py` (command in
+`runs/README.rst`); run8's is `runs/layout_run8.png` and release 1.1's is `runs/layout_run7.png`.
 
 ## Release 1.2
 
@@ -19,34 +19,44 @@ functional inputs at 115 MHz, started and read over APB with a flag for each mac
 `doc/integration.rst`, Memory test). The estimator's function, ports, pin order, outline, macro placement,
 clocks, modes and port budgets are those of release 1.1.
 
-**Release 1.2 is not signed off and not cut.** Its clean run, run8, is one `make signoff` from a clean checkout
-of commit 34a8117, with `build/` linked to an empty folder, 8 threads, `SIGNOFF_ARGS=--record` and nothing in
-its clone changed while it ran. It routed without a fault, and sign-off failed on two figures: setup at the slow
-corner (-0.428 ns on 4 endpoints of the full-band multiplier) and the skew goal (0.563 ns against 0.40 ns).
-Both misses have one cause. The placement of the memory-test netlist put the full-band multiplier's gates
-on both sides of the west macro column, and the detailed router could not cross the column with them on
-TopMetal1 at its 2.28 um track pitch (run8b, run8c). With TopMetal1's tracks at their legal 3.28 um pitch, the
-global router sends the crossing signal and clock nets round the column instead. Both rows stand in
-`signoff/pending`, with the fast-corner skew (0.300 ns against 0.25 ns). The records are `runs/run8.rst`,
-`runs/run8a.rst`, `runs/run8b.rst` and `runs/run8c.rst`, and the placement and tree trials are in
-`runs/trials_1_2.rst`. Release 1.1 (below) remains the released layout.
+**Release 1.2 is not cut yet.** Its clean run is run10: one `make signoff` from a clean checkout of commit
+2702cbf, with `build/` linked to an empty folder, 8 threads, `SIGNOFF_ARGS=--record` and nothing in its clone
+changed while it ran (`runs/run10.rst`). At this commit its sign-off had passed every check that had ended (lock,
+design, size, structure, placement, bench, antenna, grid, parasitics, electrical, slack, corners, crossings,
+equiv, macros, coverage, exceptions, constrained, clocks, sdc, frozen, gatesim, mutants, power, ir, routing,
+rtl, lvs), and drc, goals, faults and record were still running, with the project steps after them. The figures
+below that name run10 come from its logs, its views and its sign-off folder. Run9, the run before, failed on one
+data slew, one clock slew and 0.443 ns of skew, which the ECO's clock trim and slew guard of 2702cbf address
+(`runs/run9.rst`); run8 failed on setup and skew, which the multiplier fence addresses (`runs/run8.rst`,
+`runs/trials_1_2.rst`). Release 1.1 (below) remains the released layout.
 
-| Figure | Target of release 1.2 | run8 | run7 (release 1.1) | Source |
+| Figure | Target of release 1.2 | run10 | run7 (release 1.1) | Source |
 |---|---|---|---|---|
 | memory test | all six macros in full, March C- on two backgrounds at 115 MHz through the functional inputs, a result per macro over APB | built and passing on RTL and netlists | none | `signoff`, bench and gatesim |
 | test length | the specification's count, printed by the bench and readable in MEMORY_RESULT | 20,483 cycles (`FIGURE memory_test_cycles`) | none | `signoff`, bench |
-| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run, on RTL and final netlist (run8's steps) and on run8a's synthesized netlist of the same RTL | none | `make memory-faults`; `memory-faults-rtl` and `memory-faults-final` steps |
-| ports, pin order, outline | unchanged; die 2018.40 by 1345.68 um (goal at most 2,716,300 um2) | unchanged, 2,716,121 um2 | as run8 | `signoff`, goals; `check-pin-order` step |
-| cells | at most 62,000; utilization reported | 31,859 logic cells; 54.3% after placement | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
-| power at the workload, typical | at most 47.0 mW | 46.919 mW | 44.774 mW | `signoff`, power and goals |
-| setup and hold, both modes, every corner | at or above zero | **-0.428** / +0.064 ns (pending) | +0.142 / +0.046 ns | `signoff`, slack |
-| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | **0.563 / 0.300 ns** (pending); 0.227 ns after the tree | 0.363 / 0.187 ns | `clock-report` step; `signoff`, goals |
-| static IR, default activity / workload, per rail | under 2% | 0.30% / 0.21%; 0.053% / 0.039% | 0.53% / 0.43%; 0.05% / 0.04% | `6_report.log`; `signoff`, ir |
-| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.531 / 0.574 ns minimum; 1.303 / 0.459 ns | 2.140 / 0.894 ns; 1.414 / 0.559 ns | `clock-report` step |
-| macro input setup slack at placement, slow, less 2.449 ns advance | read against run7's | 1.074 ns | 1.299 ns | `make macro-slack` |
-| latency, throughput | 5 cycles (at most 7) on RTL and netlists; 2,048 cycles a line | 5; 2,048 | 5; 2,048 | latency steps; `signoff`, bench |
+| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run on the RTL (CI and run8); run10's final-netlist step had not run at this commit | none | `memory-faults-rtl` and `memory-faults-final` steps |
+| ports, pin order, outline | unchanged; die 2018.40 by 1345.68 um (goal at most 2,716,300 um2) | unchanged, 2,716,121 um2 | as run10 | `signoff`, goals; `check-pin-order` step |
+| cells | at most 62,000; utilization reported | 31,859 logic cells (run8's synthesis, which run10 repeats byte for byte); 54.3% after placement | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
+| power at the workload, typical | at most 47.0 mW | 46.126 mW | 44.774 mW | `signoff`, power and goals |
+| setup and hold, both modes, every corner | at or above zero | +0.394 / +0.055 ns (t31, the same ECO on run10's base); run10's slack check passed | +0.142 / +0.046 ns | `signoff`, slack |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.304 / 0.155 ns; 0.291 ns after the tree | 0.363 / 0.187 ns | `clock-report` step; `signoff`, goals |
+| static IR, default activity / workload, per rail | under 2% | 0.20% / 0.32%; run10's ir check passed | 0.53% / 0.43%; 0.05% / 0.04% | `6_report.log`; `signoff`, ir |
+| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 2.423 / 0.990 ns minimum; 2.002 / 0.775 ns | 2.140 / 0.894 ns; 1.414 / 0.559 ns | `clock-report` step |
+| macro input setup slack at placement, slow, less 2.449 ns advance | read against run7's | 1.031 ns | 1.299 ns | `make macro-slack` |
+| latency, throughput | 5 cycles (at most 7) on RTL and netlists; 2,048 cycles a line | 5 (run8; run10's latency steps had not run at this commit); 2,048 | 5; 2,048 | latency steps; `signoff`, bench |
 | scan | eight chains within one flip-flop, every new register in a chain, shifting on the final netlist | 642, 641 x 7 (5,129 flops) | 613 x 4, 612 x 4 | `check-floorplan` and `scan-sim` steps |
-| global route, DRC | no overflow, 0 | none (23.87%), 0 | none, 0 | `5_1_grt.log`; `signoff`, drc |
+| global route, DRC | no overflow, 0 | none (23.05%), drc running at this commit | none, 0 | `5_1_grt.log`; `signoff`, drc |
+
+Open items of release 1.2:
+
+- Signal nets still reach TopMetal1: the global router does not hold them to Metal5 once the clock range reaches
+  TopMetal1. Run10's global route shows a TopMetal1 demand of 3,170 (run8: 333, run7: 8,771); trial t23, which
+  opened Metal2 to TopMetal1 to signals outright, did not improve setup (`runs/trials_1_2.rst`).
+- Five mutants of the draw survive the bench: the two of release 1.0, which cannot change a port, and three in
+  the memory test's data bits (`tb/README.rst`).
+- The memory test does not cover coupling between bits of one word that both backgrounds hold equal, data
+  retention or other supply voltages (`doc/specification.rst`, Memory test).
+- IR drop and power are static, as in release 1.1.
 
 ## Release 1.1
 
@@ -133,8 +143,9 @@ Open items:
 with and without supplies, SPEF of each corner, Liberty models of `func` and `scan_shift` at each corner, SDC
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
-release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run8's views, of
-release 1.2, which is not cut, name commit 34a8117 and database sha256 b9d40c1b...; those of release 1.0
+release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
+release 1.2, which is not cut yet, name commit 2702cbf and database sha256 ea356fe6...; run8's name 34a8117 and
+b9d40c1b...; those of release 1.0
 are run4's (manifest of commit 73f9e88, database sha256 f3ecc7b6...). `doc/integration.rst` says how the chip
 uses them.
 
