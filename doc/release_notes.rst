@@ -9,11 +9,12 @@ backgrounds through the macros' functional inputs at 115 MHz, is started and rea
 for each macro (:doc:`interface`, Memory test). The estimator's function, ports, pin order, outline, macro
 placement, clocks, modes and port budgets are those of release 1.1.
 
-Release 1.2 is not cut yet. Its clean run is run10, one ``make signoff`` from a clean checkout of commit 2702cbf
-with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with nothing in the clone
-changed while it ran (``runs/run10.rst``). At this commit its sign-off had passed every check that had ended,
-with drc, goals, faults and record still running. Run9 and run8, the clean runs before it, failed sign-off
-(``runs/run9.rst``, ``runs/run8.rst``). Release 1.1 stays the released layout.
+Release 1.2 is signed off by run10 and not cut yet. Run10 is one ``make signoff`` from a clean checkout of commit
+2702cbf with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with nothing in the
+clone changed while it ran (``runs/run10.rst``). Its sign-off gave ``SIGNOFF PASS dce: 31 passed; not
+applicable: rebuilt, levels, record``. At this commit the project steps after it were still running and
+``signoff run --release`` had not been run on its layout. Run9 and run8, the clean runs before it, failed
+sign-off (``runs/run9.rst``, ``runs/run8.rst``). Release 1.1 stays the released layout until 1.2 is cut.
 
 Changes
 ~~~~~~~
@@ -79,7 +80,7 @@ Figures
      - 46.126 mW
      - 44.774 mW
    * - worst setup and hold, sign-off
-     - +0.394 and +0.055 ns (t31, the same ECO on the same base); run10's slack check passed
+     - +0.394 and +0.055 ns
      - +0.142 and +0.046 ns
    * - ``core_clk`` skew on the views, slow and fast
      - 0.304 and 0.155 ns
@@ -88,10 +89,10 @@ Figures
      - 2.423 and 0.990 ns at least
      - 2.140 and 0.894 ns at least
    * - static IR, default activity and workload
-     - 0.20% / 0.32% and run10's ir check passed
+     - 0.20% / 0.32% and 0.051% / 0.035%
      - 0.53% / 0.43% and 0.05% / 0.04%
    * - global route, DRC, LVS
-     - no overflow (23.05%), drc running, pass
+     - no overflow (23.05%), 0, pass
      - no overflow (21.76%), 0, pass
    * - scan chains
      - 642 and 641 x 7

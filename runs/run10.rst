@@ -10,11 +10,22 @@ to an empty folder under ``/var/cache``, started at 15:35:11. Nothing in the clo
 Sign-off
 --------
 
-At this commit run10's step ``signoff`` had passed lock, design, size, structure, placement, bench, antenna,
-grid, parasitics, electrical, slack, corners, crossings, equiv, macros, coverage, exceptions, constrained,
-clocks, sdc, frozen, gatesim, mutants, power, ir, routing, rtl and lvs, and drc, goals, faults and record were
-still running. The figures below come from its logs, its views (``make clock-report`` run from the main checkout
-on them) and its sign-off folder.
+The flow, the ECO and the views passed, and the step ``signoff`` (``signoff run signoff/dce.toml --record``)
+ended with::
+
+   PASS  drc          3 of 3 items passed, 3601 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 14 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record
+
+Every other check passed (lock, design, size, structure, placement, bench, antenna, grid, parasitics,
+electrical, slack, corners, crossings, equiv, macros, coverage, exceptions, constrained, clocks, sdc, frozen,
+gatesim, mutants, power, ir, routing, rtl, lvs). Goals: ``clock_skew_ns`` 0.3043 (at most 0.4), ``power_mw``
+46.126 (at most 47), die area 2.7161e+06 um2, 2,048 cycles a line. Sign-off's figures: setup +0.394 ns, hold
++0.055 ns, 31,859 logic cells (40,274 synthesized cells), cell area 698,589 um2, wire length 2,277,080 um, IR at
+the workload 0.051% on VDD and 0.035% on VSS, 0 DRC markers over 862 rules. ``runs/signoff.csv`` is run10's
+``--record`` output. At this commit the project steps after the sign-off were still running.
 
 Shared databases
 ----------------
@@ -54,7 +65,7 @@ Before and after
      - 46.919 mW
      - 44.774 mW
    * - worst setup and hold (``signoff``)
-     - slack check passed; t31 on the same base +0.394 and +0.055 ns
+     - +0.394 and +0.055 ns
      - -0.428 ns (missed) and +0.064 ns
      - +0.142 and +0.046 ns
    * - setup into the macros' inputs at placement, less 2.449 ns (``make macro-slack``)
@@ -98,7 +109,7 @@ Before and after
      - 0.30% / 0.21%
      - 0.53% / 0.43%
    * - static IR, workload (``signoff`` ir)
-     - ir check passed
+     - 0.051% / 0.035%
      - 0.053% / 0.039%
      - 0.05% / 0.04%
    * - global route (``5_1_grt.log``)
@@ -110,7 +121,7 @@ Before and after
      - 78.7% (``u_acc_pong``)
      - 80.6% (``u_acc_pong``)
    * - DRC (``signoff`` drc)
-     - drc running
+     - 0
      - 0
      - 0
    * - chains (``scan_chains.txt``)
