@@ -7,8 +7,9 @@ plans, and the design's own hazards. Each finding below has its failing case, it
 specification and the test or run that covers it. The status column names the run in which that test or check
 passed. The final sign-off is the step ``signoff`` of run4, ``signoff run signoff/dce.toml`` on the released
 layout inside one ``make signoff`` from a clean checkout, recorded in ``runs/signoff.csv``. Rows DR-29 to DR-36
-belong to release 1.2, whose clean run, run8, did not sign off (setup and skew, ``runs/run8.rst``). Their status
-gives what run8's checks showed for each finding.
+belong to release 1.2, whose clean run, run10, gave ``SIGNOFF PASS`` (``runs/run10.rst``); run8 and run9 did not
+sign off. Their status gives what run10's checks showed for each finding, and run8's where run10's step had not
+run when the row was written.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +285,7 @@ and run on the design, and the specification now states the outcome.
      - ``s_axis_tready`` stays high. Beats that arrive during the test are accepted and discarded, and no frame
        is sent.
      - bench runs ``workload`` (ten lines offered during a test) and ``two_blocks``; the ready check of every run
-     - passed (run8's sign-off bench and gate-level runs: ten lines offered during a test, ready high throughout)
+     - passed (run10's sign-off bench and gate-level runs: ten lines offered during a test, ready high throughout)
    * - DR-30
      - serious
      - ENABLE 0 reaches the core at bin 700 and the line runs on. If the test begins at bin 705 and the stream
@@ -294,7 +295,7 @@ and run on the design, and the specification now states the outcome.
        through the selection. The sample path's control state is cleared as it begins.
      - bench runs ``two_blocks`` (start in mid-line, stream stalled) and ``ambiguity`` (start after a block
        end), each followed by a frame equal to the expected one
-     - passed (run8's sign-off bench; frames after a mid-line start and a block-end start equal the expected ones)
+     - passed (run10's sign-off bench; frames after a mid-line start and a block-end start equal the expected ones)
    * - DR-31
      - serious
      - Through the macros' BIST port the test bypasses the 838 functional input pins. An open ``A_ADDR[0]`` on
@@ -303,14 +304,14 @@ and run on the design, and the specification now states the outcome.
        accumulator. The BIST port stays tied off, so its untimed enable and clock pin stay out of use.
      - the planted-fault step with open input pins, on the RTL and the final netlist; the macros' input setup
        slack at placement with the selection (``scripts/macro_input_slack.tcl``)
-     - passed for the test path (run8: planted faults with six open input pins flagged on RTL and final netlist; input setup slack at placement 1.074 ns against run7's 1.299 ns)
+     - passed for the test path (run8: planted faults with six open input pins flagged on RTL and final netlist; run10: input setup slack at placement 1.031 ns against run7's 1.299 ns)
    * - DR-32
      - serious
      - Through the BIST port, ``A_BIST_CLK`` would stay on the register tree while the flow moves only ``A_CLK``
        to the early macro branch, so test reads would be credited with 2.1 ns of advance that they do not have.
      - Removed with DR-31. The BIST port and its clock pin stay tied off.
      - the clock report's macro pins; sign-off timing
-     - passed (run8: 838 macro input pins timed on ``A_CLK``, ``A_BIST_*`` tied off; sign-off hold met)
+     - passed (run10: 838 macro input pins timed on ``A_CLK``, ``A_BIST_*`` tied off; sign-off hold met)
    * - DR-33
      - serious
      - A frame held at ``m_axis`` keeps a unit busy, so a start never begins, and ENABLE 1 and every further
@@ -318,7 +319,7 @@ and run on the design, and the specification now states the outcome.
      - The wait is bounded at 32,768 cycles. A test that has not begun ends as NOT_STARTED and frees ENABLE and
        START.
      - bench run ``backpressure`` (start with a frame held, NOT_STARTED, ENABLE accepted, frame whole)
-     - passed (run8's sign-off bench, run ``backpressure``)
+     - passed (run10's sign-off bench, run ``backpressure``)
    * - DR-34
      - moderate
      - A core reset during an access cuts it, so an assertion that no access is cut would fail in the plan's own
@@ -326,7 +327,7 @@ and run on the design, and the specification now states the outcome.
      - The specification states that a core reset may cut a test access, which is harmless because the
        memories then hold only test data.
      - bench run ``core_reset`` (reset in mid-test, ABORTED, then the scene's frame)
-     - passed (run8's sign-off bench, run ``core_reset``)
+     - passed (run10's sign-off bench, run ``core_reset``)
    * - DR-35
      - moderate
      - Test enables left high by a register without reset would clock reads in an idle macro at up to 7.9 mW
@@ -334,7 +335,7 @@ and run on the design, and the specification now states the outcome.
      - The test registers are reset to idle and clock-gated, and an RTL assertion in each selection checks
        that the test's enables are low whenever the test does not own the macros.
      - sign-off power at the workload; gate-level runs from random starts
-     - passed (run8: 46.919 mW at the workload against 47.0 mW; gate-level runs from three random starts and all ones pass)
+     - passed (run10: 46.126 mW at the workload against 47.0 mW, run8: 46.919 mW; gate-level runs from three random starts and all ones pass in run10's sign-off)
    * - DR-36
      - moderate
      - With backgrounds of all zeros and 0x5555, bits 0 and 2 of a word always hold equal values, so state
