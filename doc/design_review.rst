@@ -304,7 +304,7 @@ and run on the design, and the specification now states the outcome.
        accumulator. The BIST port stays tied off, so its untimed enable and clock pin stay out of use.
      - the planted-fault step with open input pins, on the RTL and the final netlist; the macros' input setup
        slack at placement with the selection (``scripts/macro_input_slack.tcl``)
-     - passed for the test path (run8: planted faults with six open input pins flagged on RTL and final netlist; run10: input setup slack at placement 1.031 ns against run7's 1.299 ns)
+     - passed for the test path (run10: planted faults with six open input pins flagged on RTL and final netlist; input setup slack at placement 1.031 ns against run7's 1.299 ns)
    * - DR-32
      - serious
      - Through the BIST port, ``A_BIST_CLK`` would stay on the register tree while the flow moves only ``A_CLK``
@@ -344,4 +344,4 @@ and run on the design, and the specification now states the outcome.
      - Coverage is stated as coupling between words and between adjacent bits of one word, and the gap is
        written in the specification.
      - the planted-fault list and its step on the RTL and the final netlist
-     - passed (run8: 88 faults of the list, none between equal bits of a word, on RTL and final netlist)
+     - passed (run10: 88 faults of the list, none between equal bits of a word, on RTL and final netlist)

@@ -9,12 +9,14 @@ backgrounds through the macros' functional inputs at 115 MHz, is started and rea
 for each macro (:doc:`interface`, Memory test). The estimator's function, ports, pin order, outline, macro
 placement, clocks, modes and port budgets are those of release 1.1.
 
-Release 1.2 is signed off by run10 and not cut yet. Run10 is one ``make signoff`` from a clean checkout of commit
-2702cbf with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with nothing in the
-clone changed while it ran (``runs/run10.rst``). Its sign-off gave ``SIGNOFF PASS dce: 31 passed; not
-applicable: rebuilt, levels, record``. At this commit the project steps after it were still running and
-``signoff run --release`` had not been run on its layout. Run9 and run8, the clean runs before it, failed
-sign-off (``runs/run9.rst``, ``runs/run8.rst``). Release 1.1 stays the released layout until 1.2 is cut.
+Release 1.2 is signed off by run10 and cut from its layout. Run10 is one ``make signoff`` from a clean checkout of
+commit 2702cbf with ``build/`` linked to an empty folder, 8 threads and ``SIGNOFF_ARGS=--record``, with nothing in
+the clone changed while it ran (``runs/run10.rst``). It gave ``SIGNOFF PASS dce: 31 passed; not applicable:
+rebuilt, levels, record``, and every project step passed. ``signoff run signoff/dce.toml --release`` on its layout,
+from commit bcb9ca8, which adds run10's ``runs/signoff.csv``, gave ``SIGNOFF PASS dce: 32 passed; not applicable:
+rebuilt, levels``. The release commit adds these notes; its RTL, bench, constraints, flow scripts and
+configuration are those of 2702cbf. Run9 and run8, the clean runs before it, failed sign-off (``runs/run9.rst``,
+``runs/run8.rst``).
 
 Changes
 ~~~~~~~
@@ -71,10 +73,10 @@ Figures
      - run10
      - run7
    * - memory test, cycles and planted faults
-     - 20,483 cycles; 88 of 88 on the RTL (run10's final-netlist step not run at this commit)
+     - 20,483 cycles; 88 of 88 faults on their own macro, RTL and final netlist
      - none
    * - logic cells, buffers and ties aside
-     - 31,859 (run8's synthesis, repeated byte for byte)
+     - 31,859
      - 30,559 (release 1.0's count)
    * - power at the workload, typical corner
      - 46.126 mW

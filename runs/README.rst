@@ -197,13 +197,13 @@ flow's own reports unless the column says sign-off.
      - 0 (router); sign-off drc not finished
      - not recorded
    * - ``run10``
-     - ``make signoff`` from a clean checkout of 2702cbf (``run10.rst``)
-     - +0.369 ns extracted; slack passed in sign-off
+     - ``make signoff`` from a clean checkout of 2702cbf, ``SIGNOFF PASS``; ``--release`` PASS (``run10.rst``)
+     - +0.369 ns extracted, +0.394 ns sign-off after the ECO
      - 0 extracted
-     - +0.045 ns extracted (fast); slack passed in sign-off
+     - +0.055 ns sign-off
      - none (23.05%, TopMetal1 counted)
-     - 0 (router); sign-off drc see ``run10.rst``
-     - run9's
+     - 0 (sign-off, drc)
+     - 698,589 um2 of cells (sign-off)
    * - ``t30``, ``t31``
      - ECO, views and sign-off of slack, power, clocks, frozen (and electrical, t31) on run9's base (``run9.rst``)
      - +0.397 ns (t30), +0.394 ns (t31) sign-off
@@ -226,7 +226,7 @@ run6's and run7's GDS, by::
 Report excerpts
 ---------------
 
-``excerpts/`` holds lines copied unchanged from the logs of run4, the released layout, unless a line says
+``excerpts/`` holds lines copied unchanged from the logs of run4 (release 1.0), unless a line says
 otherwise:
 
 ==================================== ==========================================================================
@@ -269,4 +269,7 @@ File                                 Copied from
 ``clock-report-run10.txt``           ``make clock-report`` on run10's views, run from the main checkout
 ``power-groups-run10.txt``           ``scripts/power_groups.py`` on run10's sign-off power run
 ``shared-databases-run9-run10.txt``  sha256 of every base-variant result of run9 and run10
+``signoff-final-run10.txt``          run10's step ``signoff``, notes left out
+``signoff-release-run10.txt``        ``signoff run --release`` on run10's layout from bcb9ca8, notes left out
+``make-signoff-summary-run10.txt``   run10's ``build/signoff-steps/summary.txt``
 ==================================== ==========================================================================

@@ -25,7 +25,28 @@ gatesim, mutants, power, ir, routing, rtl, lvs). Goals: ``clock_skew_ns`` 0.3043
 46.126 (at most 47), die area 2.7161e+06 um2, 2,048 cycles a line. Sign-off's figures: setup +0.394 ns, hold
 +0.055 ns, 31,859 logic cells (40,274 synthesized cells), cell area 698,589 um2, wire length 2,277,080 um, IR at
 the workload 0.051% on VDD and 0.035% on VSS, 0 DRC markers over 862 rules. ``runs/signoff.csv`` is run10's
-``--record`` output. At this commit the project steps after the sign-off were still running.
+``--record`` output (``runs/excerpts/signoff-final-run10.txt``).
+
+Every project step after the sign-off passed, and ``make signoff`` ended at 19:14:27 with status 0
+(``runs/excerpts/make-signoff-summary-run10.txt``): ``FOURSTATE PASS`` on the synthesized and final netlists
+(803 s and 1,030 s), ``SCAN PASS`` on eight chains, ``MEMORY FAULTS PASS: the fault-free run and 88 faults, each
+flagged on its own macro alone`` on the RTL and on the final netlist, 5 cycles on the RTL, synthesized and final
+netlists against the bound of 7, utilization 54.4% after placement with chains of 642 and 641 (check-floorplan),
+check-placed, check-withdrawn, check-pin-order, clock-report and lockup-report.
+
+Release
+-------
+
+``signoff run signoff/dce.toml --release --out /var/cache/dce-rel10``, from a fresh clone of commit bcb9ca8
+(which adds run10's ``runs/signoff.csv``) with ``build/`` linked to run10's build folder, started at 18:40:46,
+while run10's project steps ran, and ended at 19:03:33 with::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dce: 32 passed; not applicable: rebuilt, levels
+
+(``runs/excerpts/signoff-release-run10.txt``). Its drc took 1,345 s against 3,601 s in run10's own sign-off,
+which had shared the cores with CI and trial t31. Release 1.2 is cut from run10's layout: the layout and views
+are of 2702cbf, the release sign-off of bcb9ca8.
 
 Shared databases
 ----------------
@@ -57,7 +78,7 @@ Before and after
      - 31,859
      - 30,559 (release 1.0's count)
    * - utilization after placement (``check-floorplan``)
-     - 54.3% (run8's placement figure; run10's check-floorplan step had not run)
+     - 54.4%
      - 54.3%
      - 52% at the floorplan
    * - power at the workload, typical corner (``signoff``)
@@ -133,7 +154,7 @@ Before and after
      - 20,483 cycles
      - none
    * - planted faults (``memory-faults`` steps)
-     - not run at this commit (after sign-off)
+     - 88 of 88 and the fault-free run, on RTL and final netlist
      - 88 of 88 and the fault-free run, on RTL and final netlist
      - none
 

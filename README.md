@@ -19,30 +19,32 @@ functional inputs at 115 MHz, started and read over APB with a flag for each mac
 `doc/integration.rst`, Memory test). The estimator's function, ports, pin order, outline, macro placement,
 clocks, modes and port budgets are those of release 1.1.
 
-**Release 1.2 is signed off by run10 and not cut yet.** Run10 is one `make signoff` from a clean checkout of
+Release 1.2 is signed off by run10 and cut from its layout. Run10 is one `make signoff` from a clean checkout of
 commit 2702cbf, with `build/` linked to an empty folder, 8 threads, `SIGNOFF_ARGS=--record` and nothing in its
-clone changed while it ran (`runs/run10.rst`). Its step `signoff` gave `SIGNOFF PASS dce: 31 passed; not
-applicable: rebuilt, levels, record`; at this commit the project steps after it were still running, and
-`signoff run signoff/dce.toml --release` on its layout had not been run. `runs/signoff.csv` holds run10's
-recorded figures. Run9, the run before, failed on one data slew, one clock slew and 0.443 ns of skew, which the
-ECO's clock trim and slew guard of 2702cbf address (`runs/run9.rst`); run8 failed on setup and skew, which the
-multiplier fence addresses (`runs/run8.rst`, `runs/trials_1_2.rst`). Release 1.1 (below) remains the released
-layout until release 1.2 is cut.
+clone changed while it ran (15:35:11 to 19:14:27, `runs/run10.rst`). Its step `signoff` gave `SIGNOFF PASS dce:
+31 passed; not applicable: rebuilt, levels, record`, and every project step passed
+(`runs/excerpts/make-signoff-summary-run10.txt`). `signoff run signoff/dce.toml --release` on run10's layout, from
+a clone of commit bcb9ca8 (which adds run10's `runs/signoff.csv`) with its own `--out`, gave `SIGNOFF PASS dce:
+32 passed; not applicable: rebuilt, levels` (`runs/excerpts/signoff-release-run10.txt`). The release commit is
+the one that adds these notes; its RTL, bench, constraints, flow scripts and configuration are those of 2702cbf.
+Run9, the run before, failed on one data slew, one clock slew and 0.443 ns of skew, which the ECO's clock trim
+and slew guard of 2702cbf address (`runs/run9.rst`); run8 failed on setup and skew, which the multiplier fence
+addresses (`runs/run8.rst`, `runs/trials_1_2.rst`).
 
 | Figure | Target of release 1.2 | run10 | run7 (release 1.1) | Source |
 |---|---|---|---|---|
 | memory test | all six macros in full, March C- on two backgrounds at 115 MHz through the functional inputs, a result per macro over APB | built and passing on RTL and netlists | none | `signoff`, bench and gatesim |
 | test length | the specification's count, printed by the bench and readable in MEMORY_RESULT | 20,483 cycles (`FIGURE memory_test_cycles`) | none | `signoff`, bench |
-| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run on the RTL (CI and run8); run10's final-netlist step had not run at this commit | none | `memory-faults-rtl` and `memory-faults-final` steps |
+| planted faults | every fault of the list on its own macro alone, RTL and final netlist; fault-free run passes | 88 of 88 and the fault-free run, on RTL and final netlist | none | `memory-faults-rtl` and `memory-faults-final` steps |
 | ports, pin order, outline | unchanged; die 2018.40 by 1345.68 um (goal at most 2,716,300 um2) | unchanged, 2,716,121 um2 | as run10 | `signoff`, goals; `check-pin-order` step |
-| cells | at most 62,000; utilization reported | 31,859 logic cells; 54.3% after placement (run8's synthesis and figure; run10 repeats the synthesis byte for byte) | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
+| cells | at most 62,000; utilization reported | 31,859 logic cells; 54.4% after placement | 30,559 logic cells; 52% | `signoff`, size; `check-floorplan` step |
 | power at the workload, typical | at most 47.0 mW | 46.126 mW | 44.774 mW | `signoff`, power and goals |
 | setup and hold, both modes, every corner | at or above zero | +0.394 / +0.055 ns | +0.142 / +0.046 ns | `signoff`, slack |
 | `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.304 / 0.155 ns; 0.291 ns after the tree | 0.363 / 0.187 ns | `clock-report` step; `signoff`, goals |
 | static IR, default activity / workload, per rail | under 2% | 0.20% / 0.32%; 0.051% / 0.035% | 0.53% / 0.43%; 0.05% / 0.04% | `6_report.log`; `signoff`, ir |
 | macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 2.423 / 0.990 ns minimum; 2.002 / 0.775 ns | 2.140 / 0.894 ns; 1.414 / 0.559 ns | `clock-report` step |
 | macro input setup slack at placement, slow, less 2.449 ns advance | read against run7's | 1.031 ns | 1.299 ns | `make macro-slack` |
-| latency, throughput | 5 cycles (at most 7) on RTL and netlists; 2,048 cycles a line | 5 (run8; run10's latency steps had not run at this commit); 2,048 | 5; 2,048 | latency steps; `signoff`, bench |
+| latency, throughput | 5 cycles (at most 7) on RTL and netlists; 2,048 cycles a line | 5 on RTL, synthesized and final netlists; 2,048 | 5; 2,048 | latency steps; `signoff`, bench |
 | scan | eight chains within one flip-flop, every new register in a chain, shifting on the final netlist | 642, 641 x 7 (5,129 flops) | 613 x 4, 612 x 4 | `check-floorplan` and `scan-sim` steps |
 | global route, DRC | no overflow, 0 | none (23.05%), 0 | none, 0 | `5_1_grt.log`; `signoff`, drc |
 
@@ -143,7 +145,7 @@ with and without supplies, SPEF of each corner, Liberty models of `func` and `sc
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
 release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
-release 1.2, which is not cut yet, name commit 2702cbf and database sha256 ea356fe6...; run8's name 34a8117 and
+release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run8's name 34a8117 and
 b9d40c1b...; those of release 1.0
 are run4's (manifest of commit 73f9e88, database sha256 f3ecc7b6...). `doc/integration.rst` says how the chip
 uses them.
