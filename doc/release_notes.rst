@@ -14,7 +14,7 @@ commit 2702cbf with ``build/`` linked to an empty folder, 8 threads and ``SIGNOF
 the clone changed while it ran (``runs/run10.rst``). It gave ``SIGNOFF PASS dce: 31 passed; not applicable:
 rebuilt, levels, record``, and every project step passed. ``signoff run signoff/dce.toml --release`` on its layout,
 from commit bcb9ca8, which adds run10's ``runs/signoff.csv``, gave ``SIGNOFF PASS dce: 32 passed; not applicable:
-rebuilt, levels``. The release commit adds these notes; its RTL, bench, constraints, flow scripts and
+rebuilt, levels``. The release commit is 94d0dd5, which adds these notes; its RTL, bench, constraints, flow scripts and
 configuration are those of 2702cbf. Run9 and run8, the clean runs before it, failed sign-off (``runs/run9.rst``,
 ``runs/run8.rst``).
 

@@ -26,7 +26,7 @@ clone changed while it ran (15:35:11 to 19:14:27, `runs/run10.rst`). Its step `s
 (`runs/excerpts/make-signoff-summary-run10.txt`). `signoff run signoff/dce.toml --release` on run10's layout, from
 a clone of commit bcb9ca8 (which adds run10's `runs/signoff.csv`) with its own `--out`, gave `SIGNOFF PASS dce:
 32 passed; not applicable: rebuilt, levels` (`runs/excerpts/signoff-release-run10.txt`). The release commit is
-the one that adds these notes; its RTL, bench, constraints, flow scripts and configuration are those of 2702cbf.
+94d0dd5, which adds these notes; its RTL, bench, constraints, flow scripts and configuration are those of 2702cbf.
 Run9, the run before, failed on one data slew, one clock slew and 0.443 ns of skew, which the ECO's clock trim
 and slew guard of 2702cbf address (`runs/run9.rst`); run8 failed on setup and skew, which the multiplier fence
 addresses (`runs/run8.rst`, `runs/trials_1_2.rst`).
