@@ -18,6 +18,8 @@ module apb_registers
   output dce_config_t config_data,
   input  logic        config_busy,
   input  logic        config_load,
+  input  logic        config_done,
+  input  dce_config_t config_held,
   input  logic        core_ready,
 
   input  logic        status_valid,
@@ -344,10 +346,11 @@ module apb_registers
     end
   end
 
-  // values in use by the core
+  // copy that the core last received, taken when its transfer is acknowledged
+  // and so one cycle before CONFIG_PENDING falls
   clock_gate u_applied_gate (
     .clk(clk),
-    .enable(status_valid),
+    .enable(config_done),
     .test_enable(scan_en),
     .gated_clk(applied_clk)
   );
@@ -357,8 +360,8 @@ module apb_registers
       applied_enable <= 1'b0;
       applied_length <= 11'd0;
     end else begin
-      applied_enable <= status_data.applied_enable;
-      applied_length <= 11'd1 << status_data.applied_block_log2;
+      applied_enable <= config_held.enable;
+      applied_length <= 11'd1 << config_held.block_log2;
     end
   end
 

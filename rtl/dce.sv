@@ -64,8 +64,6 @@ module dce
   logic                    frame_done;
   logic                    fit_valid;
   logic [6:0]              weighted_blocks;
-  logic                    applied_enable;
-  logic [3:0]              applied_block_log2;
 
   // memory test
   logic        sample_halt;
@@ -531,6 +529,8 @@ module dce
   dce_status_t register_status;
   logic        status_valid;
   logic        config_load;
+  logic        config_done;
+  dce_config_t config_held;
   logic        core_ready;
 
   apb_registers u_registers (
@@ -549,6 +549,8 @@ module dce
     .config_data(register_config),
     .config_busy(config_busy),
     .config_load(config_load),
+    .config_done(config_done),
+    .config_held(config_held),
     .core_ready(core_ready),
     .status_valid(status_valid),
     .status_data(register_status)
@@ -565,6 +567,8 @@ module dce
     .src_data(register_config),
     .src_busy(config_busy),
     .src_load(config_load),
+    .src_done(config_done),
+    .src_held(config_held),
     .src_peer_ready(core_ready),
     .dst_clk(clk),
     .dst_rst_n(core_rst_n),
@@ -581,8 +585,6 @@ module dce
     .frame_done(frame_done),
     .fit_valid(fit_valid),
     .weighted_blocks(weighted_blocks),
-    .applied_enable(applied_enable),
-    .applied_block_log2(applied_block_log2),
     .memory_result(test_result),
     .memory_ran(test_ran),
     .memory_fail(test_fail),
@@ -604,15 +606,14 @@ module dce
     .src_data(core_status),
     .src_busy(),
     .src_load(status_load),
+    .src_done(),
+    .src_held(),
     .src_peer_ready(status_ready),
     .dst_clk(pclk),
     .dst_rst_n(apb_rst_n),
     .dst_data(register_status),
     .dst_valid(status_valid)
   );
-
-  assign applied_enable = core_config.enable;
-  assign applied_block_log2 = core_config.block_log2;
 
   // memory test controller
   memory_bist u_memory_bist (

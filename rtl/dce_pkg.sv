@@ -47,8 +47,6 @@ package dce_pkg;
     logic [5:0]  memory_fail;
     logic        memory_ran;
     logic        memory_result;
-    logic [3:0]  applied_block_log2;
-    logic        applied_enable;
     logic [6:0]  weighted_blocks;
     logic        fit_valid;
     logic        frame_done;

@@ -75,7 +75,9 @@ module phase_unit (
   logic        round_carry;
   logic [12:0] ambiguity_wide;
   logic [7:0]  ambiguity;
+  logic        centroid_floor;
   logic [7:0]  centroid_upper;
+  logic [15:0] centroid_lower;
 
   logic word_clk;
   logic vector_clk;
@@ -382,7 +384,11 @@ module phase_unit (
   end
 
   // centroid beat
-  assign centroid_upper = ambiguity + {8{theta_full[15]}};
-  assign mem_write_data = mem_write ? {2'b00, block, coherent ? weight : 8'd0, theta_full, ambiguity, centroid_upper, theta_full} : 64'd0;
+  // ambiguity -128 with a negative fraction lies below -2^23, so the centroid
+  // saturates there instead of wrapping to a positive value
+  assign centroid_floor = (ambiguity == 8'h80) & theta_full[15];
+  assign centroid_upper = centroid_floor ? 8'h80 : ambiguity + {8{theta_full[15]}};
+  assign centroid_lower = centroid_floor ? 16'd0 : theta_full;
+  assign mem_write_data = mem_write ? {2'b00, block, coherent ? weight : 8'd0, theta_full, ambiguity, centroid_upper, centroid_lower} : 64'd0;
 
 endmodule

@@ -10,6 +10,8 @@ module pulse_handshake #(
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
   output logic             src_load,
+  output logic             src_done,
+  output logic [WIDTH-1:0] src_held,
   output logic             src_peer_ready,
 
   input  logic             dst_clk,
@@ -58,6 +60,8 @@ module pulse_handshake #(
   assign src_idle = ~request & ~acknowledge_sync;
   assign src_load = src_idle & src_peer_ready & (src_request | pending | ~dst_loaded_sync);
   assign src_busy = request | pending;
+  assign src_done = request & acknowledge_sync;
+  assign src_held = held_data;
 
   // pending starts set so that every source reset ends with a transfer. a transfer
   // cut short by a destination reset is sent again once the destination is back.

@@ -10,8 +10,6 @@ module status_events
   input  logic        frame_done,
   input  logic        fit_valid,
   input  logic [6:0]  weighted_blocks,
-  input  logic        applied_enable,
-  input  logic [3:0]  applied_block_log2,
   input  logic        memory_result,
   input  logic        memory_ran,
   input  logic [5:0]  memory_fail,
@@ -29,9 +27,6 @@ module status_events
   logic       frame_pending;
   logic       frame_fit_valid;
   logic [6:0] frame_weighted_blocks;
-  logic       sent_enable;
-  logic [3:0] sent_block_log2;
-  logic       applied_changed;
   logic       frame_clk;
 
   // pending events, kept until the crossing loads them. events are dropped while
@@ -68,19 +63,7 @@ module status_events
     end
   end
 
-  // applied values last loaded
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sent_enable <= 1'b0;
-      sent_block_log2 <= 4'd0;
-    end else if (status_load) begin
-      sent_enable <= applied_enable;
-      sent_block_log2 <= applied_block_log2;
-    end
-  end
-
-  assign applied_changed = (applied_enable != sent_enable) | (applied_block_log2 != sent_block_log2);
-  assign status_request = overrun_pending | tlast_pending | frame_pending | memory_pending | applied_changed;
+  assign status_request = overrun_pending | tlast_pending | frame_pending | memory_pending;
 
   // the memory test holds its result until the register side withdraws the request
   assign status_data.memory_cycles = memory_cycles;
@@ -88,8 +71,6 @@ module status_events
   assign status_data.memory_ran = memory_ran;
   assign status_data.memory_result = memory_pending;
 
-  assign status_data.applied_block_log2 = applied_block_log2;
-  assign status_data.applied_enable = applied_enable;
   assign status_data.weighted_blocks = frame_weighted_blocks;
   assign status_data.fit_valid = frame_fit_valid;
   assign status_data.frame_done = frame_pending;

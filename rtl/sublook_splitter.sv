@@ -27,32 +27,43 @@ module sublook_splitter (
 );
 
   // zero flush
-  // A line's last sample needs four later positions. When no beat arrives
-  // they are filled with zero samples, so a stream that stops still ends its
-  // line. Once the next line has begun, only its own beats advance the delay
-  // line, because a zero between two of its samples would shift its taps.
+  // A line's last sample needs four later positions. In a cycle without a
+  // beat the entries of the ending line move on by a flush step, while the
+  // first beats of the next line, which count as zero for it, stay where they
+  // are. So a line ends four cycles after its TLAST whatever the stream does,
+  // and the next line never gets a zero between two of its own samples.
   logic [2:0] flush_count;
+  logic [1:0] held;
+  logic       flushing;
+  logic       flush_step;
   logic       advance;
 
-  assign advance = in_valid | (flush_count != 3'd0);
+  assign flushing = flush_count != 3'd0;
+  assign flush_step = flushing & ~in_valid;
+  assign advance = in_valid | flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_count <= 3'd0;
+      held <= 2'd0;
     end else if (clear) begin
       flush_count <= 3'd0;
+      held <= 2'd0;
     end else if (in_valid & in_last) begin
       flush_count <= 3'd4;
-    end else if (in_valid & in_first) begin
-      flush_count <= 3'd0;
-    end else if (flush_count != 3'd0) begin
+      held <= 2'd0;
+    end else if (flushing) begin
       flush_count <= flush_count - 3'd1;
+      held <= (flush_count == 3'd1) ? 2'd0 : held + {1'b0, in_valid};
     end
   end
 
   // delay line, newest sample at position 0
   // Each entry keeps the marks of its line. A tap is zero when a first sample
   // lies between it and the centre, so no tap ever holds another line's sample.
+  // Positions below held stay put in a flush step, and position held takes a
+  // copy of its neighbour marked first and not live, which keeps the ending
+  // line's newer taps off the next line's samples.
   logic        delay_clk;
   logic [31:0] tap [11];
   logic [9:0]  first;
@@ -60,7 +71,64 @@ module sublook_splitter (
   logic [4:0]  live;
   logic [4:0]  odd;
   logic [4:0]  last;
+  logic [9:0]  first_next;
+  logic [5:0]  accumulate_next;
+  logic [4:0]  live_next;
+  logic [4:0]  odd_next;
+  logic [4:0]  last_next;
+  logic [3:0]  boundary;
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      boundary[p] = flush_step & (p != 0) & (held == 2'(p));
+    end
+  end
+
+  assign first_next = {first[8:0], in_valid & in_first} | {6'd0, boundary};
+  assign live_next = {live[3:0], in_valid} & ~{1'b0, boundary};
+  assign accumulate_next = {accumulate[4:0], in_accumulate};
+  assign odd_next = {odd[3:0], in_odd};
+  assign last_next = {last[3:0], in_last};
+
+  // front positions, held behind the next line's first beats
+  for (genvar p = 0; p < 3; p++) begin : g_front
+    logic step_clk;
+
+    clock_gate u_step_gate (
+      .clk(clk),
+      .enable(in_valid | clear | (flushing & (held <= 2'(p)))),
+      .test_enable(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      tap[p] <= (p == 0) ? (in_valid ? in_data : 32'd0) : tap[(p == 0) ? 0 : p - 1];
+    end
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first[p] <= 1'b0;
+        accumulate[p] <= 1'b0;
+        live[p] <= 1'b0;
+        odd[p] <= 1'b0;
+        last[p] <= 1'b0;
+      end else if (clear) begin
+        first[p] <= 1'b0;
+        accumulate[p] <= 1'b0;
+        live[p] <= 1'b0;
+        odd[p] <= 1'b0;
+        last[p] <= 1'b0;
+      end else begin
+        first[p] <= first_next[p];
+        accumulate[p] <= accumulate_next[p];
+        live[p] <= live_next[p];
+        odd[p] <= odd_next[p];
+        last[p] <= last_next[p];
+      end
+    end
+  end
+
+  // remaining positions, moved by every beat and flush step
   clock_gate u_delay_gate (
     .clk(clk),
     .enable(advance | clear),
@@ -69,31 +137,30 @@ module sublook_splitter (
   );
 
   always_ff @(posedge delay_clk) begin
-    tap[0] <= in_valid ? in_data : 32'd0;
-    for (int p = 1; p < 11; p++) begin
+    for (int p = 3; p < 11; p++) begin
       tap[p] <= tap[p-1];
     end
   end
 
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
-      first <= '0;
-      accumulate <= '0;
-      live <= '0;
-      odd <= '0;
-      last <= '0;
+      first[9:3] <= '0;
+      accumulate[5:3] <= '0;
+      live[4:3] <= '0;
+      odd[4:3] <= '0;
+      last[4:3] <= '0;
     end else if (clear) begin
-      first <= '0;
-      accumulate <= '0;
-      live <= '0;
-      odd <= '0;
-      last <= '0;
+      first[9:3] <= '0;
+      accumulate[5:3] <= '0;
+      live[4:3] <= '0;
+      odd[4:3] <= '0;
+      last[4:3] <= '0;
     end else begin
-      first <= {first[8:0], in_valid & in_first};
-      accumulate <= {accumulate[4:0], in_accumulate};
-      live <= {live[3:0], in_valid};
-      odd <= {odd[3:0], in_odd};
-      last <= {last[3:0], in_last};
+      first[9:3] <= first_next[9:3];
+      accumulate[5:3] <= accumulate_next[5:3];
+      live[4:3] <= live_next[4:3];
+      odd[4:3] <= odd_next[4:3];
+      last[4:3] <= last_next[4:3];
     end
   end
 
