@@ -201,9 +201,10 @@ Clocks and resets
 ============ ===================== ========================================================================
 Port         In use                Notes
 ============ ===================== ========================================================================
-``clk``      115 MHz               core clock
-``pclk``     50 MHz                asynchronous to ``clk``, with any phase
-``rst_n``    active low            asynchronous assertion, released inside through a synchronizer
+``clk``      115 MHz, at most      core clock, down to 25 MHz (a memory test may run on a slower ``clk``)
+``pclk``     50 MHz, at most       down to 25 MHz, asynchronous to ``clk`` in any ratio and phase
+``rst_n``    active low            asynchronous assertion, released inside through a synchronizer, held low
+                                   for at least two periods of the slower clock (40 ns at the rated clocks)
 ``presetn``  active low            as ``rst_n``, for the APB side
 ============ ===================== ========================================================================
 
@@ -352,8 +353,10 @@ Software brings the block up as follows. Registers and fields are specified in :
 #. After each block a frame of 67 beats goes out on ``m_axis``. Read STATUS for FIT_VALID, WEIGHTED_BLOCKS and
    FRAME_COUNT, and write 1 to OVERRUN or TLAST_ERROR to clear it.
 
-A new BLOCK_LENGTH applies from the next block, and the other fields from the next block end. Writing 0 to CONTROL
-restarts the block in progress and lets a frame in flight finish. The reference generator must take each frame
+Every setting written during a block applies from the next block. Writing 0 to CONTROL restarts the block in
+progress and lets a frame in flight finish. A restart needs CONFIG_PENDING to read 0 before ENABLE is written 1
+again, because ENABLE written 0 and then 1 while CONFIG_PENDING is 1 may reach the core as 1 alone and then
+restarts nothing. The reference generator must take each frame
 before the next block ends (32,768 cycles for the shortest block), or that block is discarded and OVERRUN is set.
 The block never holds the sample stream back, and ``s_axis_tready`` is low only while the core is in reset.
 

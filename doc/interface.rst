@@ -55,9 +55,11 @@ carries TLAST. The lines are classed as follows:
 - An accumulated line. A complete line that follows a complete line is accumulated.
 
 A TLAST error is a beat with TLAST at a bin other than 2047, which ends the line there, or a beat at bin 2047
-without TLAST, in a first or an accumulated line. Discarded beats are not checked. Either raises the ``TLAST_ERROR`` status bit, and the azimuth block in progress is restarted:
-its pulse count returns to zero and its sums are rebuilt from the next accumulated line, which writes without
-reading. The line after an early TLAST is a first line. After a missing TLAST the beats are discarded through
+without TLAST, in a first or an accumulated line. Discarded beats are not checked. Either raises the
+``TLAST_ERROR`` status bit, and the azimuth block that the erroneous line belongs to is restarted: its pulse
+count returns to zero and its sums are rebuilt from the next accumulated line, which writes without reading. A
+block whose last line was complete still ends and sends its frame, even when the error comes in the first bins
+after that line, before the block's end. The line after an early TLAST is a first line. After a missing TLAST the beats are discarded through
 the next TLAST, and the line after that is a first line.
 
 ``ENABLE`` falling also restarts the block in progress, and a frame already being sent is completed.
@@ -72,8 +74,10 @@ the first count at or beyond its length. All settings of a block (``BLOCK_LENGTH
 the whole block and its frame. So a write in mid-block applies from the next block, and a frame is always worked
 out with the settings under which its lines were collected.
 
-After each block a frame of 67 beats is sent on ``m_axis``. The frame is sent within 20,000 cycles of the end of
-its block while ``m_axis_tready`` is high, and the next block ends no sooner than 32,768 cycles later.
+After each block a frame of 67 beats is sent on ``m_axis``. A block ends 29 ``clk`` cycles after the edge that
+accepts its last beat, whether the stream goes on, stops after TLAST or stops a few beats into the next line.
+The frame is sent within 20,000 cycles of the end of its block while ``m_axis_tready`` is high, and the next
+block ends no sooner than 32,768 cycles later.
 
 If a block ends before the previous frame has been sent in full (``m_axis_tready`` held low), the finished block
 is discarded, the ``OVERRUN`` status bit is set, and accumulation goes on with a new block. A frame in flight is
@@ -89,7 +93,7 @@ Centroid beat ``j``:
 ======== ================ =========================================================
 Bits     Field            Meaning
 ======== ================ =========================================================
-23:0     CENTROID         signed, units of 2^-16 PRF
+23:0     CENTROID         signed, units of 2^-16 PRF, saturated at -2^23
 31:24    AMBIGUITY        signed PRF ambiguity number
 47:32    FRACTION         signed fractional centroid, units of 2^-16 PRF
 55:48    WEIGHT           block weight, 0 for an unweighted block
@@ -121,9 +125,11 @@ Offset     Register          Access   Reset       Fields
 0x004      BLOCK_LENGTH      RW       0x00000400  bits 10:0 pulses a block, a power of two from 16 to 1,024
 0x008      AMBIGUITY_SCALE   RW       0x00000000  bits 23:0 ``K``, unsigned, 12 fractional bits
 0x00C      WEIGHT            RW       0x00000014  bits 5:0 WEIGHT_SHIFT, bits 15:8 COHERENCE_MIN
-0x010      DET_THRESHOLD     RW       0x00000001  bits 31:0
+0x010      DET_THRESHOLD     RW       0x00000001  bits 31:0, unsigned
 0x020      STATUS            R, W1C   0x00000000  see below
-0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH as held by the core
+0x024      APPLIED           R        0x00000000  bit 0 ENABLE and bits 14:4 BLOCK_LENGTH of the copy that the
+                                                   core last received (a block in progress keeps the
+                                                   BLOCK_LENGTH it started with)
 0x028      ID                R        0x0DCE0001  block identifier
 0x030      MEMORY_TEST       RW       0x00000000  bit 0 START (reads 0), bit 1 SELF_TEST
 0x034      MEMORY_RESULT     R        0x00000000  see below
@@ -147,8 +153,8 @@ the bit stays set. FIT_VALID, WEIGHTED_BLOCKS and FRAME_COUNT change when a fram
 reach STATUS a few ``pclk`` cycles later.
 
 An access gets ``pslverr`` = 1 and has no effect when it is a read or write of an offset not in the table, a
-write to APPLIED, ID or MEMORY_RESULT, a write to BLOCK_LENGTH of a value that is not a power of two from 16 to
-1,024, or a write that the memory test refuses (below). An erroneous read returns 0.
+write to APPLIED, ID or MEMORY_RESULT, a write to BLOCK_LENGTH whose 32-bit value is not a power of two from
+16 to 1,024, or a write that the memory test refuses (below). An erroneous read returns 0.
 
 Accesses
 ~~~~~~~~
@@ -166,18 +172,22 @@ The register file runs on ``pclk``. The core keeps its own copy of the configura
 whole over a four-phase request and acknowledge handshake, so it only ever holds a consistent set. A write to
 a configuration register starts a transfer of all of them. A write during a transfer is sent in the next one,
 so the last value written always reaches the core. CONFIG_PENDING is high from the write until the transfer
-that carries it is acknowledged. The transfers that follow a reset do not raise it.
+that carries it is acknowledged. APPLIED takes the transfer's ENABLE and BLOCK_LENGTH at the acknowledge, one
+``pclk`` cycle before CONFIG_PENDING falls, so the first APPLIED read after a STATUS read with CONFIG_PENDING at 0
+shows the values written. The transfers that follow a reset do not raise CONFIG_PENDING, and they load APPLIED
+too. During a core reset APPLIED keeps the copy sent before it.
 
 Status goes the other way over a second handshake. The core collects its events (overrun, TLAST error, frame
-sent) while a transfer is in progress, and sends them with its applied ENABLE and BLOCK_LENGTH in the next.
-Events are never lost and never counted twice.
+sent, memory test result) while a transfer is in progress, and sends them in the next. Outside resets, events
+are never lost and never counted twice. A reset abandons the transfer in progress and drops the events that
+have not reached the APB side (Resets, below).
 
 Memory test
 -----------
 
 The block tests its six macros with March C- on two backgrounds, through their functional inputs, in 20,483
 ``clk`` cycles (:doc:`specification`, Memory test). The test is started by a write to MEMORY_TEST with START = 1
-while ENABLE is 0, and its result is read from MEMORY_RESULT.
+while ENABLE in CONTROL is 0, and its result is read from MEMORY_RESULT.
 
 MEMORY_TEST fields:
 
@@ -189,8 +199,8 @@ Bits     Field            Access Meaning
                                  of the last accepted start
 ======== ================ ====== ==========================================================================
 
-A write with START = 0 has no effect and no error. A write with START = 1 is accepted when ENABLE is 0 and
-STATE is not RUNNING. Otherwise it gets ``pslverr`` and has no effect, SELF_TEST included.
+A write with START = 0 has no effect and no error. A write with START = 1 is accepted when ENABLE in CONTROL is 0
+and STATE is not RUNNING. Otherwise it gets ``pslverr`` and has no effect, SELF_TEST included.
 
 MEMORY_RESULT fields:
 
@@ -249,8 +259,9 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-stage synchronizer in their own
-domain. With ``test_mode`` high, each synchronizer output follows its pin. Each reset must be held low for at
-least 40 ns (two ``pclk`` periods), so that the other domain sees it. When ``rst_n`` rises between two ``clk``
+domain. With ``test_mode`` high, each synchronizer output follows its pin, and
+``s_axis_tready`` rises at the first rising edge of ``clk`` after ``rst_n`` rises. Each reset must be held low for at
+least two periods of the slower clock (:doc:`integration`, Clocks and resets), so that the other domain sees it. When ``rst_n`` rises between two ``clk``
 edges, ``s_axis_tready`` rises at the third rising edge of ``clk`` after it, and the first beat offered is
 accepted at the fourth.
 
@@ -260,7 +271,9 @@ Event                    Behaviour
 Core reset alone         ``s_axis_tready`` and ``m_axis_tvalid`` go low. The line buffers, accumulation and any
                          frame in flight are dropped. The core's configuration returns to the reset values. When
                          the reset ends, the core receives a full copy of the registers, and beats are discarded
-                         up to the next TLAST. The APB side keeps its registers and sticky bits.
+                         up to the next TLAST. The APB side keeps its registers and sticky bits. Events that
+                         have not reached the APB side are lost, so a frame whose last beat was accepted a few
+                         tens of cycles before ``rst_n`` falls is not counted in FRAME_COUNT.
 APB reset alone          The registers, sticky bits and counters return to their reset values, and ``pready`` is
                          low during the reset. When the reset ends, the reset values are sent to the core as a
                          new configuration. The core goes on with the block in progress, and ENABLE = 0 then
@@ -284,13 +297,15 @@ Where requests meet
   applies it. The outcome is always the last value written.
 - Event and clearing write in one cycle. The event wins and the bit stays set.
 - Block end while the previous frame is in flight. A block ends 29 ``clk`` cycles after the edge that accepts
-  its last beat. If the previous frame's last beat has not been accepted by then, the finished block is
+  its last beat, whatever the stream does after it. If the previous frame's last beat has not been accepted by then, the finished block is
   discarded (overrun). A block that ends in the same cycle as the previous frame's last beat is accepted is
   not discarded.
-- Start of a memory test while ENABLE is 1 or STATE is RUNNING. The write gets ``pslverr`` and is ignored.
+- Start of a memory test while ENABLE in CONTROL is 1 or STATE is RUNNING. The write gets ``pslverr`` and is ignored.
 - ENABLE = 1 while a test is running. The write gets ``pslverr`` and is ignored. ENABLE = 1 written after the
   result has arrived is accepted.
-- Start in the middle of a line, or just after a block's last beat. The line is cut at once. A block that has
-  ended is worked out and its frame is sent before the test begins, so the start waits for the frame.
+- Start in the middle of a line, or just after a block's last beat. The line is cut at once. A block whose
+  last beat was accepted before the start reached the core ends 29 cycles after that beat, within the test's
+  wait of at least 64 cycles. It is worked out and its frame is sent before the test begins, so the start waits
+  for the frame.
 - Reset of one domain during a handshake. The transfer in progress is abandoned, and the reset rules above then
   give the outcome.

@@ -179,15 +179,20 @@ Centroid and ambiguity
 ``theta_fb`` is the fractional centroid in units of 2^-16 PRF. The sub-look difference wraps modulo one
 cycle. ``K`` = ``AMBIGUITY_SCALE`` is unsigned with 12 fractional bits and is set to ``f0 / df``, the carrier
 frequency over the distance between the power centres of the two sub-looks. For a flat range spectrum that
-fills 0.8 of the sampling rate ``fs``, the half-band filter puts the looks 0.4222 ``fs`` apart::
+fills 0.8 of the sampling rate ``fs``, the power centre of the upper look lies at 0.2130 ``fs``, on the continuous
+band and on the 2,048-bin grid alike, so the half-band filter puts the looks 0.426 ``fs`` apart::
 
    delta    = (theta_up - theta_lo) mod 2^16, read as signed 16 bits
    absolute = delta * K                           (units of 2^-28 PRF)
    ambiguity = clamp((absolute - theta_fb * 2^12 + 2^27) >> 28, -128, 127)
-   centroid  = (ambiguity * 2^16 + theta_fb) mod 2^24   (read as 24 bits signed, units of 2^-16 PRF)
+   centroid  = max(ambiguity * 2^16 + theta_fb, -2^23)  (24 bits signed, units of 2^-16 PRF)
 
 Without the wrap of ``delta``, sub-look angles of 2.5108 and 2.4872 cycles (read as -0.4892 and +0.4872) would
 give an ambiguity near -104 at ``K`` of about 106 instead of 2.
+
+The sum fits 24 bits except at ambiguity -128 with a negative ``theta_fb``, where it lies below -2^23.
+``CENTROID`` then saturates at -2^23 (0x800000), ``AMBIGUITY`` and ``FRACTION`` keep their values, and the fit
+uses the saturated centroid, which keeps the block's sign. At the top, 127 * 2^16 + 32,767 fits.
 
 Quadratic fit
 ~~~~~~~~~~~~~
@@ -257,13 +262,16 @@ Sub-look timing
 
 The splitter keeps a delay line of the eleven most recent rotated samples, each tagged with its line. A tap
 from another line counts as zero. Sub-look sample ``m`` is formed when bin ``2m + 5`` of its line enters. After
-TLAST, the last two samples of a line need bins 2048 to 2051, which are zero. If the next line follows at
-once, its samples advance the delay line (and count as zero for the old line). In a cycle with no accepted
-beat, the delay line advances on an internal zero sample until the line's last sub-look sample is out, so a
-stream that stops after TLAST still completes its line. Once the next line's first beat has entered, no zero is
-inserted any more, because a zero would then fall between that line's own samples. A stream that pauses one to
-three beats into a new line therefore holds the previous line's last sub-look block until those beats arrive. The sub-look path keeps its own sample index and
-range-block strobe, so sub-look block ``j`` covers the same 32 bins as full-band block ``j``.
+TLAST, the last two samples of a line need bins 2048 to 2051, which are zero. The delay line moves on every
+accepted beat, and in each of the four cycles after TLAST it moves even without one, so the line's last sub-look
+sample is formed four cycles after its TLAST whatever the stream does. A beat of the next line that arrives in
+those cycles enters as usual and counts as zero for the old line. In a cycle without a beat only the old line's
+entries move (a flush step). The next line's first beats, one to three of them, stay where they are, and the
+position behind them takes a copy of its neighbour marked as a first sample and not live, so the old line's newer
+taps stay zero. The next line's samples therefore stay adjacent, and their taps are those of an unbroken stream.
+A block thus ends 29 cycles after its last beat in every case, and the overrun decision and the read of the next
+block's settings follow that edge. The sub-look path keeps its own sample index and range-block strobe, so
+sub-look block ``j`` covers the same 32 bins as full-band block ``j``.
 
 Range-block and azimuth accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +430,8 @@ request:
    high.
 2. The controller waits until the sample path has drained and the units that use the memories are idle: no
    record in the azimuth accumulator and no bank owned by the phase unit, the fit unit or the estimate output.
-   The wait is at least 64 cycles, which covers the sample path's pipeline and the sub-look flush. The control
+   The wait is at least 64 cycles, longer than the 29 cycles from a block's last beat to its end, so a block
+   whose last beat came before the request has ended and is worked out first. The control
    state of the sample path (line marks and valid flags) is then cleared, so that a line cut in the middle leaves
    nothing behind.
 3. The test runs for 20,483 cycles, owning every macro input through the selection.
@@ -504,6 +513,8 @@ Every signal that crosses between the domains passes one of the following.
        the APB side to the core and ``u_status_crossing`` from the core to the APB side. The held data is
        loaded under a clock gate, has no reset and does not change from request to acknowledge. The
        destination captures it under its own clock gate, at least two destination cycles after the request.
+       When a configuration transfer is acknowledged, the register file copies ENABLE and BLOCK_LENGTH from
+       the held data into APPLIED, one ``pclk`` cycle before CONFIG_PENDING falls.
 
 The first flip-flop of every synchronizer is named ``stage1``, which the scan stitching and the floorplan check
 look for.
@@ -656,15 +667,15 @@ Crossings and resets
      - ``scan_shift``
      - Hold
    * - ``apb_clk`` to ``core_clk``
-     - ``set_max_delay -ignore_clock_latency``, one ``core_clk`` period
+     - ``set_max_delay -ignore_clock_latency``, one ``core_clk`` period, in ``func`` only
      - 8.695 ns
-     - 40 ns
-     - cut
+     - none, timed as one shift clock
+     - cut in ``func``; in ``scan_shift`` cut only into the core registers' D pins
    * - ``core_clk`` to ``apb_clk``
-     - ``set_max_delay -ignore_clock_latency``, one ``apb_clk`` period
+     - ``set_max_delay -ignore_clock_latency``, one ``apb_clk`` period, in ``func`` only
      - 20 ns
-     - 40 ns
-     - cut
+     - none, timed as one shift clock
+     - cut in ``func``, checked in ``scan_shift``
    * - from ``rst_n``
      - ``set_max_delay -ignore_clock_latency``, one ``core_clk`` period
      - 8.695 ns
@@ -681,9 +692,11 @@ held data is stable from the request until the acknowledge, and the request reac
 flip-flops, so a bound of one destination period on the data keeps every bit settled before the capture that the
 synchronized request enables. The same bound keeps the wire to a synchronizer's first stage short. The bound
 ignores clock latency because the latencies of two asynchronous trees have no relation to each other. Hold between
-unrelated clocks means nothing, so it is cut both ways. In ``scan_shift`` both ports carry one clock, yet the cut
-stays safe: the crossings' data pins capture nothing while ``scan_en`` is high, and chain 7 enters the core domain
-through a lockup latch that holds its data for half a period.
+unrelated clocks means nothing, so in ``func`` it is cut both ways. In ``scan_shift`` both ports carry the one
+shift clock, so the paths between the domains have no bound of their own and are timed with their real edges,
+setup and hold, chain 7's passage through its lockup latch included. Only hold from ``apb_clk`` into the core
+registers' D pins is cut there, because every flip-flop's SCE is ``scan_en``, held at 1, and D is not captured
+while shifting (Scan, below).
 
 Both resets are asserted asynchronously and released through their synchronizer, so only the time the pin
 takes to reach its loads is bounded, to one period of its domain, and hold is cut. In ``func`` the loads are
