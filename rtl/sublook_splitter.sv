@@ -65,7 +65,7 @@ module sublook_splitter (
   // copy of its neighbour marked first and not live, which keeps the ending
   // line's newer taps off the next line's samples.
   logic        delay_clk;
-  logic [31:0] tap [11];
+  logic [10:0][31:0] tap;
   logic [9:0]  first;
   logic [5:0]  accumulate;
   logic [4:0]  live;
