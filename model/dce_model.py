@@ -262,8 +262,8 @@ def estimate_block(fields, config, peaks=None):
     delta = signed(theta_up - theta_lo, 16)
     absolute = delta * config.ambiguity_scale
     ambiguity = clamp((absolute - theta_fb * (1 << 12) + (1 << 27)) >> 28, -128, 127)
-    # keeps the low 24 bits, so ambiguity -128 with a negative fraction wraps
-    centroid = signed(ambiguity * (1 << 16) + theta_fb, 24)
+    # only ambiguity -128 with a negative fraction reaches the bound
+    centroid = max(ambiguity * (1 << 16) + theta_fb, -(1 << 23))
 
     if peaks is not None:
         peaks.note("magnitude", magnitude)
