@@ -13,6 +13,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import dce_model as model  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+BENCH_SCENES = CASES.parent / "scenes"
 
 # radar: carrier over sampling rate, so K = 2 f0 / fs = 100
 F0_OVER_FS = 50.0
@@ -428,6 +429,38 @@ def build_overrun_boundary(offsets=RELEASE_OFFSETS):
     return stream
 
 
+# the centroid_limit scene: every block about -11.25 PRF, far beyond the ambiguity range at the largest scale
+SATURATION_CENTROID = -11.25
+SATURATION_SCALE = 0xFFFFFF
+SATURATION_WEIGHT_SHIFT = 18
+SATURATION_ENABLE_BIN = 1000
+
+
+def saturation_field(seed):
+    """A scatterer in every bin, with samples of 1,800 to 6,000 ADC units rms, one level a block."""
+    rng = np.random.default_rng(seed)
+    rms = np.repeat(rng.uniform(1800.0, 6000.0, model.RANGE_BLOCKS), model.BLOCK_BINS)
+    offsets = np.arange(-RESPONSE_HALF_WIDTH, RESPONSE_HALF_WIDTH + 1)
+    level = rms / UNIT / math.sqrt(np.sum(response(offsets) ** 2))
+    positions = np.arange(model.LINE_BINS) + rng.uniform(-0.5, 0.5, model.LINE_BINS)
+    amplitudes = level * (rng.normal(size=positions.size)
+                          + 1j * rng.normal(size=positions.size)) / math.sqrt(2.0)
+    return Field(positions, amplitudes, np.full(positions.size, SATURATION_CENTROID), np.ones(positions.size))
+
+
+def build_centroid_limit():
+    stream = Stream(Echo(saturation_field(110), 210))
+    stream.event(0, model.APB_WRITE, model.BLOCK_LENGTH, BLOCK_LENGTH)
+    stream.event(0, model.APB_WRITE, model.AMBIGUITY_SCALE, SATURATION_SCALE)
+    stream.event(0, model.APB_WRITE, model.WEIGHT, SATURATION_WEIGHT_SHIFT)
+    stream.event(0, model.APB_WRITE, model.DET_THRESHOLD, 0)
+
+    # ENABLE rises in the first line, which is discarded
+    stream.line(events=[(SATURATION_ENABLE_BIN, model.APB_WRITE, model.CONTROL, 1)])
+    stream.lines(2 + BLOCK_LENGTH)
+    return stream
+
+
 SCENES = {
     "quadratic": build_quadratic,
     "ambiguity": build_ambiguity,
@@ -439,6 +472,19 @@ SCENES = {
     "apb_reset": build_apb_reset,
     "overrun_boundary": build_overrun_boundary,
 }
+
+# scenes written to tests/scenes, which have no preamble
+LATER_SCENES = {
+    "centroid_limit": build_centroid_limit,
+}
+
+ALL_SCENES = {**SCENES, **LATER_SCENES}
+
+
+def scene_directory(name, root=None):
+    if root is None:
+        root = BENCH_SCENES if name in LATER_SCENES else CASES
+    return root / name
 
 
 def write_case(name, stream, directory):
@@ -458,19 +504,21 @@ def write_case(name, stream, directory):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Write the scenes of tests/cases with the reference model.")
+    parser = argparse.ArgumentParser(
+        description="Write the scenes of tests/cases and tests/scenes with the reference model.")
     parser.add_argument("scenes", nargs="*", help="scenes to generate (all when none is named)")
-    parser.add_argument("--output", type=pathlib.Path, default=CASES)
+    parser.add_argument("--output", type=pathlib.Path, default=None,
+                        help="folder for the scenes instead of tests/cases and tests/scenes")
     args = parser.parse_args(argv)
-    names = args.scenes or list(SCENES)
-    unknown = [name for name in names if name not in SCENES]
+    names = args.scenes or list(ALL_SCENES)
+    unknown = [name for name in names if name not in ALL_SCENES]
     if unknown:
-        parser.error(f"unknown scene {', '.join(unknown)} (scenes: {', '.join(SCENES)})")
+        parser.error(f"unknown scene {', '.join(unknown)} (scenes: {', '.join(ALL_SCENES)})")
 
     print(f"OPERAND_WIDTH {model.OPERAND_WIDTH}, AMBIGUITY_SCALE {AMBIGUITY_SCALE} "
           f"({AMBIGUITY_SCALE / 4096:.3f}), look separation {LOOK_SEPARATION:.4f} fs")
     for name in names:
-        result = write_case(name, SCENES[name](), args.output / name)
+        result = write_case(name, ALL_SCENES[name](), scene_directory(name, args.output))
         weighted = [frame.weighted_blocks for frame in result.frames]
         valid = [int(frame.fit.valid) for frame in result.frames]
         print(f"{name:14s} frames {len(result.frames)}  status {result.status:08x}  "

@@ -12,7 +12,7 @@ PREAMBLE = scenes.PREAMBLE_BINS
 
 @functools.lru_cache(maxsize=None)
 def built(name):
-    stream = scenes.SCENES[name]()
+    stream = scenes.ALL_SCENES[name]()
     return stream, model.run(stream.beats(), sorted(stream.events, key=lambda e: e[0]))
 
 
@@ -48,9 +48,9 @@ BASE_WEIGHT = scenes.WEIGHT_SHIFT | scenes.COHERENCE_MIN << 8
 
 # committed vectors
 
-@pytest.mark.parametrize("name", list(scenes.SCENES))
+@pytest.mark.parametrize("name", list(scenes.ALL_SCENES))
 def test_committed_vectors_match_model(name):
-    directory = scenes.CASES / name
+    directory = scenes.scene_directory(name)
     beats = model.read_input_hex(directory / "input.hex")
     events = model.read_events_hex(directory / "events.hex")
     expected = model.read_expected_hex(directory / "expected.hex")
@@ -98,6 +98,8 @@ def test_stream_rules(name):
 def test_committed_size():
     total = sum(path.stat().st_size for path in scenes.CASES.rglob("*") if path.is_file())
     assert total < 8 * 1024 * 1024
+    later = sum(path.stat().st_size for path in scenes.BENCH_SCENES.rglob("*") if path.is_file())
+    assert later < 1024 * 1024
 
 
 # physical truth on the quadratic scene
@@ -150,6 +152,54 @@ def test_dr7_ambiguity_at_2499():
         plain = (block.theta_up - block.theta_lo) * frame.config.ambiguity_scale
         unwrapped = (plain - block.theta_fb * 4096 + (1 << 27)) >> 28
         assert abs(unwrapped) > 50
+
+
+# CENTROID held at -2^23
+
+def test_centroid_limit_scene():
+    stream, result = built("centroid_limit")
+    events = sorted(stream.events, key=lambda e: e[0])
+    assert [(e[0], e[2], e[3]) for e in events] == [
+        (0, model.BLOCK_LENGTH, scenes.BLOCK_LENGTH), (0, model.AMBIGUITY_SCALE, 0xFFFFFF),
+        (0, model.WEIGHT, 18), (0, model.DET_THRESHOLD, 0),
+        (scenes.SATURATION_ENABLE_BIN, model.CONTROL, 1)]
+    tlast = [t for t, _ in stream.beats()]
+    assert len(tlast) == 19 * model.LINE_BINS and sum(tlast) == 19
+    assert len(result.frames) == 1 and result.status & model.STATUS_TLAST_ERROR == 0
+
+    frame = result.frames[0]
+    for j, block in enumerate(frame.blocks):
+        assert block.ambiguity == -128, j
+        assert -0.3 < prf(block.theta_fb) < -0.2, j
+        assert -0.13 < prf(block.delta) < -0.07, j
+        assert block.centroid == -(1 << 23), j
+        assert frame.beats[j] & 0xFFFFFF == 0x800000, j
+        assert 0 < block.weight < 64, j
+
+        # the low 24 bits alone would read a centroid near +128 PRF
+        assert model.signed(block.ambiguity * (1 << 16) + block.theta_fb, 24) > 120 << 16, j
+
+    # the fit of 64 equal saturated centroids is that centroid
+    assert frame.fit.valid
+    assert frame.fit.coefficients == (-(1 << 39), 0, 0)
+    check_bounds(result.peaks, model.OPERAND_WIDTH)
+
+    # a sample level of 1,800 to 6,000 rms in each block
+    real, imag = model.split_samples(np.array([d for _, d in stream.beats()]))
+    level = np.sqrt(np.mean((real.astype(float) ** 2 + imag ** 2).reshape(19, 64, 32), axis=(0, 2)))
+    assert level.min() > 1000 and level.max() < 8000
+
+
+def test_centroid_bound_reached_only_at_ambiguity_minus_128():
+    config = model.FrameConfig(0xFFFFFF, 0, 0, 0)
+    for real, imag in ((-1000, -1000), (-1000, 1000), (1000, -1000), (1000, 1000)):
+        for upper, lower in (((1000, 0), (800, 600)), ((800, 600), (1000, 0))):
+            fields = [real, imag, 0, upper[0], upper[1], lower[0], lower[1]]
+            block = model.estimate_block(fields, config)
+            joined = block.ambiguity * (1 << 16) + block.theta_fb
+            assert block.ambiguity in (-128, 127)
+            assert block.centroid == max(joined, -(1 << 23))
+            assert (block.centroid == -(1 << 23)) == (block.ambiguity == -128 and block.theta_fb < 0)
 
 
 # DR-8: rounding of weak block sums at OPERAND_WIDTH 14
@@ -334,6 +384,48 @@ def test_overrun_boundary():
     for offset, dropped in ((0, []), (1, [1])):
         single = scenes.build_overrun_boundary(offsets=(offset,))
         assert model.run(single.beats(), sorted(single.events, key=lambda e: e[0])).dropped == dropped
+
+
+def paused_blocks(pauses, releases):
+    """The ambiguity block as the bench's block_pause run sends it, once for each pause.
+
+    Each copy starts with ENABLE 0, a discarded line in which ENABLE rises at bin 1000, then the scene's first
+    line and 16 lines, then the given number of beats of the next line, after which the bench stops the stream.
+    A release value other than None accepts the held frame's last beat that many cycles after the copy's last
+    beat, and STATUS is checked after the pause.
+    """
+    stream, _ = built("ambiguity")
+    scene = stream.beats()
+    first = scenes.PREAMBLE_BINS
+    block = scene[first:]
+    rng = np.random.default_rng(25)
+    beats = []
+    events = [e for e in sorted(stream.events, key=lambda e: e[0]) if e[2] != model.CONTROL]
+    for pause, release in zip(pauses, releases):
+        events.append((len(beats), model.APB_WRITE, model.CONTROL, 0))
+        events.append((len(beats) + 1000, model.APB_WRITE, model.CONTROL, 1))
+        beats += [(int(k == model.LINE_BINS - 1), int(d)) for k, d in
+                  enumerate(rng.integers(0, 1 << 32, model.LINE_BINS))]
+        beats += block
+        last = len(beats) - 1
+        beats += [(0, d) for _, d in block[:pause]]
+        if release is not None:
+            events.append((last, model.FRAME_RELEASE, 0, release))
+            events.append((len(beats), model.STATUS_CHECK, model.STATUS, 0))
+    return beats, sorted(events, key=lambda e: e[0])
+
+
+def test_overrun_boundary_after_a_pause():
+    pauses = (1, 1, 1, 2, 2, 2, 3, 3, 3)
+    releases = (None, 29, 30) * 3
+    beats, events = paused_blocks(pauses, releases)
+    result = model.run(beats, events)
+    frame = built("ambiguity")[1].frames[0]
+    assert result.dropped == [2, 5, 8]
+    assert [f.beats for f in result.frames] == [frame.beats] * 6
+    assert [c & model.STATUS_OVERRUN for c in result.checks] == [0, 1] * 3
+    assert [c >> 16 for c in result.checks] == [1, 2, 3, 4, 5, 6]
+    assert result.status & model.STATUS_TLAST_ERROR == 0
 
 
 def test_register_writes():
