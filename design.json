@@ -58,7 +58,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/scenes"
     ],
     "seconds": 12,
     "timescale": "1ns/1ps",
@@ -67,13 +68,13 @@
       "+test=stalls +seed=2",
       "+test=backpressure +seed=3",
       "+test=overrun",
-      "+test=overrun_boundary",
-      "+test=apb",
+      "+test=overrun_boundary +then=block_pause",
+      "+test=apb +then=applied_pending",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=tlast_error",
       "+test=config_change",
-      "+test=ambiguity",
+      "+test=ambiguity +then=centroid_limit",
       "+test=two_blocks"
     ]
   },
