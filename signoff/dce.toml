@@ -117,7 +117,7 @@ reason = "four-phase handshake control of the configuration and status transfers
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
+from = ["u_config_crossing.src_held", "u_status_crossing.src_held"]
 to = ["u_config_crossing.dst_data", "u_status_crossing.dst_data"]
 reason = "held data, loaded only while the handshake is idle and captured through a clock gate enabled by the synchronized request, so it is stable for two destination cycles before capture"
 
