@@ -461,6 +461,37 @@ def build_centroid_limit():
     return stream
 
 
+# the line_edges scene: a scatterer half a bin inside each end of the line, and the largest AMBIGUITY_SCALE,
+# at which AMBIGUITY steps by one for 16 LSB of the sub-look angle difference
+EDGE_POSITIONS = (0.5, 2046.5)
+EDGE_SCALE = 0xFFFFFF
+EDGE_ENABLE_BIN = 1000
+
+
+def edge_field(seed):
+    """Bright scatterers in blocks 1 to 62 over clutter, and a 0 dB scatterer at each end of the line."""
+    rng = np.random.default_rng(seed)
+    blocks = np.arange(1, model.RANGE_BLOCKS - 1)
+    inner = bright_scatterers(rng, blocks, rng.uniform(-24.0, 2.0, blocks.size), 4.0, quadratic_centroid)
+    positions = np.array(EDGE_POSITIONS)
+    amplitudes = np.exp(2j * np.pi * rng.uniform(size=positions.size))
+    edges = Field(positions, amplitudes, quadratic_centroid(positions), np.ones(positions.size))
+    return Field.join(inner, edges, clutter(rng, np.arange(model.LINE_BINS), quadratic_centroid))
+
+
+def build_line_edges():
+    stream = Stream(Echo(edge_field(111), 211))
+    stream.event(0, model.APB_WRITE, model.BLOCK_LENGTH, BLOCK_LENGTH)
+    stream.event(0, model.APB_WRITE, model.AMBIGUITY_SCALE, EDGE_SCALE)
+    stream.event(0, model.APB_WRITE, model.WEIGHT, WEIGHT_SHIFT | COHERENCE_MIN << 8)
+    stream.event(0, model.APB_WRITE, model.DET_THRESHOLD, DET_THRESHOLD)
+
+    # ENABLE rises in the first line, which is discarded
+    stream.line(events=[(EDGE_ENABLE_BIN, model.APB_WRITE, model.CONTROL, 1)])
+    stream.lines(2 + BLOCK_LENGTH)
+    return stream
+
+
 SCENES = {
     "quadratic": build_quadratic,
     "ambiguity": build_ambiguity,
@@ -476,6 +507,7 @@ SCENES = {
 # scenes written to tests/scenes, which have no preamble
 LATER_SCENES = {
     "centroid_limit": build_centroid_limit,
+    "line_edges": build_line_edges,
 }
 
 ALL_SCENES = {**SCENES, **LATER_SCENES}

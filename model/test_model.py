@@ -190,6 +190,73 @@ def test_centroid_limit_scene():
     assert level.min() > 1000 and level.max() < 8000
 
 
+# sub-look samples at both ends of a line
+
+def test_line_edges_scene():
+    stream, result = built("line_edges")
+    events = sorted(stream.events, key=lambda e: e[0])
+    assert [(e[0], e[2], e[3]) for e in events] == [
+        (0, model.BLOCK_LENGTH, scenes.BLOCK_LENGTH), (0, model.AMBIGUITY_SCALE, 0xFFFFFF),
+        (0, model.WEIGHT, BASE_WEIGHT), (0, model.DET_THRESHOLD, scenes.DET_THRESHOLD),
+        (scenes.EDGE_ENABLE_BIN, model.CONTROL, 1)]
+    tlast = [t for t, _ in stream.beats()]
+    assert len(tlast) == 19 * model.LINE_BINS and sum(tlast) == 19
+    assert len(result.frames) == 1 and result.status & model.STATUS_TLAST_ERROR == 0
+
+    # the scale stretches every absolute centroid about 34.6 times, and none reaches the bounds of AMBIGUITY
+    frame = result.frames[0]
+    stretch = scenes.EDGE_SCALE / scenes.AMBIGUITY_SCALE
+    for j, position in ((0, scenes.EDGE_POSITIONS[0]), (63, scenes.EDGE_POSITIONS[1])):
+        block = frame.blocks[j]
+        assert block.weight > 200, j
+        assert abs(prf(block.centroid) - stretch * scenes.quadratic_centroid(position)) < 4.0, j
+    assert all(-128 < block.ambiguity < 127 for block in frame.blocks)
+    assert frame.fit.valid and frame.weighted_blocks == model.RANGE_BLOCKS
+    check_bounds(result.peaks, model.OPERAND_WIDTH)
+
+
+def edge_frame(change):
+    """The line_edges frame with change(pulse, samples, data) applied to the sub-look samples of each line."""
+    stream, result = built("line_edges")
+    data = np.array([d for _, d in stream.beats()]).reshape(19, model.LINE_BINS)
+    samples = []
+    for pulse in range(1, 18):
+        line = model.line_samples(data[pulse])
+        change(pulse, line, data[pulse])
+        samples.append(line)
+    sums = sum(model.round_sum(model.line_sums(cur, prev)) for prev, cur in zip(samples, samples[1:]))
+    return model.process_frame(model.wrap(sums, model.SUM_WIDTH), result.frames[0].config)
+
+
+def first_beat_twice(line, data):
+    real, imag = model.split_samples(data)
+    for upper, names in ((True, ("upper_real", "upper_imag")), (False, ("lower_real", "lower_imag"))):
+        for name, values in zip(names, model.rotate(real, imag, upper)):
+            late = model.halfband_decimate(np.concatenate([values[:1], values[:-1]]))
+            getattr(line, name)[:3] = late[:3]
+
+
+def last_sample_lost(line):
+    for name in ("upper_real", "upper_imag", "lower_real", "lower_imag"):
+        getattr(line, name)[-1] = 0
+
+
+def test_line_edges_scene_shows_end_samples():
+    _, result = built("line_edges")
+    frame = result.frames[0]
+    assert edge_frame(lambda pulse, line, data: None).beats == frame.beats
+
+    # the first beat entered twice in any one line shifts the taps of sub-look samples 0 to 2
+    for chosen in range(1, 18):
+        def change(pulse, line, data):
+            if pulse == chosen:
+                first_beat_twice(line, data)
+        assert edge_frame(change).beats[0] != frame.beats[0], chosen
+
+    changed = edge_frame(lambda pulse, line, data: last_sample_lost(line))
+    assert changed.beats[63] != frame.beats[63]
+
+
 def test_centroid_bound_reached_only_at_ambiguity_minus_128():
     config = model.FrameConfig(0xFFFFFF, 0, 0, 0)
     for real, imag in ((-1000, -1000), (-1000, 1000), (1000, -1000), (1000, 1000)):
