@@ -73,7 +73,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=tlast_error",
-      "+test=config_change",
+      "+test=config_change +then=line_start_pauses",
       "+test=ambiguity +then=centroid_limit",
       "+test=two_blocks"
     ]
