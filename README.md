@@ -36,25 +36,28 @@ limit of 8. The plan asks for at most eight loads on every clock driver, and the
 check it. Commit b0875d3 splits such drivers' loads under new buffers (`flow/clock_fanout.tcl`); trial t50 left
 no clock driver over eight at the tree stage for the same skew and mean, and, taken through routing, the ECO and
 the views, passed sign-off's electrical, slack, corners, frozen, clocks and power checks (43.449 mW; skew
-0.327 / 0.165 ns, mean 2.471 ns; `runs/trials_1_3.rst`, `runs/excerpts/t50-routed.txt`).
-A clean run of that commit did not fit in this session. Release 1.2 (release commit 94d0dd5, run10) stays the
-released layout.
+0.327 / 0.165 ns, mean 2.471 ns; `runs/trials_1_3.rst`, `runs/excerpts/t50-routed.txt`). Run12, one clean
+`make signoff` of commit 00d445b, which holds that split (same settings as run11), reproduced t50's tree byte for
+byte and gave `SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record` with every project step
+passing (`runs/run12.rst`). Its clock network takes 8.236 mW, so the aim of 8.0 mW stays missed after three
+different attempts, and release 1.3 is not cut. Release 1.2 (release commit 94d0dd5, run10) stays the released
+layout.
 
-| Figure | Target of release 1.3 | run11 | run10 (release 1.2) | Source |
-|---|---|---|---|---|
-| power at the workload, typical | at most 44.0 mW (locked goal) | 43.405 mW | 46.126 mW | `signoff`, power and goals |
-| clock network power: tree, balancing buffers, gates | read by group; aim at most 8.0 mW | 8.188 mW (6.810, 1.104, 0.274): aim missed, pending row | 10.853 mW (9.475, 1.086, 0.292) | `scripts/power_groups.py` on the sign-off power run |
-| `core_clk` mean insertion on the views, slow | 1.84 to 2.5 ns | 2.495 ns (fast 1.026 ns) | 3.389 ns (fast 1.394 ns) | `clock-report` step |
-| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.288 / 0.150 ns | 0.304 / 0.155 ns | `clock-report` step; `signoff`, goals |
-| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.237 / 0.527 ns; 0.867 / 0.332 ns | 2.423 / 0.990 ns; 2.002 / 0.775 ns | `clock-report` step |
-| setup and hold, both modes, every corner | at or above zero | +0.276 / +0.060 ns | +0.394 / +0.055 ns | `signoff`, slack |
-| clock drivers within the Liberty's fanout of 8 | every one | 26 over (16 to 32): sign-off failed | every one | `signoff`, electrical |
-| static IR per rail, default activity / workload | under 2% | 0.20% / 0.32%; 0.044% / 0.033% | 0.20% / 0.32%; 0.051% / 0.035% | `6_report.log`; `signoff`, ir |
-| synthesized netlist, ports, pin order, outline | unchanged | `1_2_yosys.v` and `3_place.odb` byte-identical to run10's; die 2,716,121 um2 | run10 | `runs/excerpts/rebuild-run10-placement.txt`; `signoff`, goals |
-| scan, memory test, planted faults, latency | as release 1.2 | every project step passed: four-state, scan shift (642, 641 x 7), 88 of 88 planted faults on RTL and final netlist, 5 cycles on RTL and both netlists, 20,483 test cycles | as listed under release 1.2 | `make signoff` steps |
-| global route, DRC | no overflow, 0 | none (23.23%); 0 | none (23.05%), 0 | `5_1_grt.log`; `signoff`, drc |
-| clock buffers: trunk, branches, leaves, delay | read against run10 | 14, 298, 1,012, 727 | none, 621, 1,017, 491 | `make clock-roles`, `runs/excerpts/clock-roles-run10-run11.txt` |
-| hold cells after the tree / in the hand-off netlist | read against run10 | 307 / 533 | 660 / 826 | `4_1_cts.log`; `scripts/power_groups.py` |
+| Figure | Target of release 1.3 | run12 | run11 | run10 (release 1.2) | Source |
+|---|---|---|---|---|---|
+| power at the workload, typical | at most 44.0 mW (locked goal) | 43.449 mW | 43.405 mW | 46.126 mW | `signoff`, power and goals |
+| clock network power: tree, balancing buffers, gates | read by group; aim at most 8.0 mW | 8.236 mW (6.916, 1.046, 0.274): aim missed, pending row | 8.188 mW (6.810, 1.104, 0.274): aim missed, pending row | 10.853 mW (9.475, 1.086, 0.292) | `scripts/power_groups.py` on the sign-off power run |
+| `core_clk` mean insertion on the views, slow | 1.84 to 2.5 ns | 2.471 ns (fast 1.008 ns) | 2.495 ns (fast 1.026 ns) | 3.389 ns (fast 1.394 ns) | `clock-report` step |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.327 / 0.165 ns | 0.288 / 0.150 ns | 0.304 / 0.155 ns | `clock-report` step; `signoff`, goals |
+| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.216 / 0.511 ns; 0.915 / 0.348 ns | 1.237 / 0.527 ns; 0.867 / 0.332 ns | 2.423 / 0.990 ns; 2.002 / 0.775 ns | `clock-report` step |
+| setup and hold, both modes, every corner | at or above zero | +0.258 / +0.065 ns | +0.276 / +0.060 ns | +0.394 / +0.055 ns | `signoff`, slack |
+| clock drivers within the Liberty's fanout of 8 | every one | every one | 26 over (16 to 32): sign-off failed | every one | `signoff`, electrical |
+| static IR per rail, default activity / workload | under 2% | 0.21% / 0.32%; 0.045% / 0.033% | 0.20% / 0.32%; 0.044% / 0.033% | 0.20% / 0.32%; 0.051% / 0.035% | `6_report.log`; `signoff`, ir |
+| synthesized netlist, ports, pin order, outline | unchanged | as run11; `4_1_cts.odb` equal to t50's | `1_2_yosys.v` and `3_place.odb` byte-identical to run10's; die 2,716,121 um2 | run10 | `runs/excerpts/rebuild-run10-placement.txt`; `signoff`, goals |
+| scan, memory test, planted faults, latency | as release 1.2 | every project step passed | every project step passed: four-state, scan shift (642, 641 x 7), 88 of 88 planted faults on RTL and final netlist, 5 cycles on RTL and both netlists, 20,483 test cycles | as listed under release 1.2 | `make signoff` steps |
+| global route, DRC | no overflow, 0 | none (23.33%); 0 | none (23.23%); 0 | none (23.05%), 0 | `5_1_grt.log`; `signoff`, drc |
+| clock buffers: trunk, branches, leaves, delay | read against run10 | not read | 14, 298, 1,012, 727 | none, 621, 1,017, 491 | `make clock-roles`, `runs/excerpts/clock-roles-run10-run11.txt` |
+| hold cells after the tree / in the hand-off netlist | read against run10 | 395 / 574 | 307 / 533 | 660 / 826 | `4_1_cts.log`; `scripts/power_groups.py` |
 
 The shorter insertion lands on the chip (DR-40): a chip timed for release 1.2 delivers `clk` 3.389 ns (slow) and
 1.394 ns (fast) ahead of its neighbours, and with run11's tree the block's registers fire 0.894 ns (slow) and
@@ -63,8 +66,7 @@ new arrivals (`doc/integration.rst`, Clocks and resets).
 
 Open items of release 1.3:
 
-- The sign-off of a clean run with the fanout split (commit b0875d3) is still to be made.
-- The clock network's aim of 8.0 mW is missed (8.188 mW in run11), listed in `signoff/pending` with the attempts
+- The clock network's aim of 8.0 mW is missed (8.236 mW in run12, 8.188 mW in run11), listed in `signoff/pending` with the attempts
   and what limits it.
 - The router does not hold the trunk to TopMetal1 and Metal5: in run11 it took Metal3 and Metal4 for parts of it,
   and the registers' mean came out 0.158 ns later on the extracted base than the tree stage's estimate. Routing
