@@ -10,7 +10,8 @@ layout inside one ``make signoff`` from a clean checkout, recorded in ``runs/sig
 belong to release 1.2, whose clean run, run10, gave ``SIGNOFF PASS`` (``runs/run10.rst``); run8 and run9 did not
 sign off. Their status gives what run10's checks showed for each finding, and run8's where run10's step had not
 run when the row was written. Rows DR-37 to DR-40 belong to release 1.3, the designed clock trunk; their status
-gives what run11 showed (``runs/run11.rst``).
+gives what run11 showed (``runs/run11.rst``). Rows DR-41 to DR-43 are defects of the released RTL, found at the
+ports. Their status gives the bench on the RTL and run13, the layout of the repaired RTL (``runs/run13.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +397,34 @@ and run on the design, and the specification now states the outcome.
      - passed in the notes (integration and release notes give ``clk`` 0.894 and 0.368 ns earlier and ``pclk``
        0.119 and 0.033 ns later than run10; run11's ``model_check.txt`` MODEL CHECK PASS, clock to output
        within 0.002 ns of the block)
+   * - DR-41
+     - serious
+     - A stream that stops one to three beats into the line after a block's last line holds that line's last
+       sub-look samples, because only beats advanced the delay line once the next line had begun. The block
+       ends only when more beats come, so its frame is withheld, and a memory test started meanwhile clears the
+       held record and drops the block without any sign.
+     - In each of the four cycles after TLAST the delay line moves without a beat by a flush step that passes
+       the next line's held first beats, so a block ends 29 cycles after its last beat whatever the stream does.
+     - bench run ``block_pause``: pauses of 1, 2 and 3 beats, the frame within 20,029 cycles, a memory test
+       after the pause, the overrun boundary at 29 and 30 cycles
+     - passed (bench on the RTL, and gate-level simulation of run13's final netlist in the sign-off from
+       commit c945c76; the run failed on release 1.2's RTL)
+   * - DR-42
+     - moderate
+     - CENTROID was ``(ambiguity * 2^16 + theta_fb) mod 2^24``, so ambiguity -128 with a negative fraction
+       wrapped to about +127.7 PRF and the fit took the block at full weight with the wrong sign.
+     - CENTROID saturates at -2^23 there, and the reference model follows.
+     - bench run ``centroid_limit`` on the scene of that name (every CENTROID 0x800000)
+     - passed (as DR-41; every CENTROID of the scene 0x800000, where release 1.2's RTL wrapped all 64)
+   * - DR-43
+     - moderate
+     - CONFIG_PENDING fell with the configuration's acknowledge, while APPLIED was loaded by a later status
+       transfer, queued behind any transfer under way. The first APPLIED read after CONFIG_PENDING fell could
+       show the old values (10 of the bench's 40 writes around TLAST errors), and after a core reset the core's
+       reset value.
+     - APPLIED is loaded from the transfer's held data at the acknowledge, one ``pclk`` cycle before
+       CONFIG_PENDING falls. The status transfer no longer carries ENABLE and BLOCK_LENGTH.
+     - bench run ``applied_pending``: 40 writes around TLAST errors, 20 writes that change neither field, 5
+       writes during a core reset
+     - passed (as DR-41; release 1.2's RTL read the old APPLIED after 10 of the 40 writes and the reset
+       value after all 5 writes in reset)

@@ -284,9 +284,15 @@ its hold window, since every output's minimum budget is 0. Release 1.3 therefore
 only with the chip's tree rebalanced to the new arrivals, which the Liberty models of the views carry (their clock
 latency, checked against the block in ``model_check.txt``). ``pclk`` is not on the trunk, but its tree is sized
 with the same smaller cells and arrives 0.119 ns (slow) and 0.033 ns (fast) later; a chip built for release 1.2
-must deliver it that much earlier too. These figures are run11's, whose sign-off failed on the fanout of 26 clock
-drivers (``runs/run11.rst``): release 1.3 is not cut, and the arrivals of its clean run will be given here when it
-is made.
+must deliver it that much earlier too. These figures are run11's. Release 1.3 is not cut. Its clean run with
+the fanout split, run12 (``runs/run12.rst``), has ``clk`` at 2.353, 2.471 and 2.680 ns slow and 0.950, 1.008 and
+1.115 ns fast, and ``pclk`` at a mean of 1.125 and 0.450 ns.
+
+The repaired RTL (run13, ``runs/run13.rst``), laid out on the same flow, has ``clk`` at 2.371, 2.511 and 2.730 ns
+(earliest, mean, latest) slow and 0.964, 1.042 and 1.137 ns fast, ``pclk`` at a mean of 1.172 and 0.469 ns, and
+the macros 1.159 to 1.542 ns and 0.512 to 0.661 ns ahead of the mean ``clk`` arrival. Against release 1.2 that is
+0.878 ns (slow) and 0.352 ns (fast) earlier on ``clk`` and 0.189 ns and 0.063 ns later on ``pclk``, and the same
+rule holds: the chip's tree must be rebalanced to these arrivals, which run13's Liberty models carry.
 
 Port budgets
 ------------

@@ -13,9 +13,17 @@ Release 1.3 is not cut. Its clean run, run11 (one ``make signoff`` from a clean 
 it ran; ``runs/run11.rst``), read 43.405 mW at the workload against the goal of 44.0 mW, a mean insertion of
 2.495 ns and 0.288 / 0.150 ns of skew on the views, and an advance of 1.237 / 0.527 ns at the macros, but its
 sign-off failed on the fanout of 26 clock drivers, the roots of gated subtrees that drive 16 to 32 leaf buffers
-against the Liberty's limit of 8. Commit b0875d3 splits such drivers' loads under new buffers; its clean run is
-still to be made. The clock network's power, 8.188 mW, misses its aim of 8.0 mW and stands in
-``signoff/pending``. Release 1.2 stays the released layout.
+against the Liberty's limit of 8. Commit b0875d3 splits such drivers' loads under new buffers. Run12, the clean
+run of commit 00d445b, which holds the split, gave ``SIGNOFF PASS`` with every project step passing, 43.449 mW,
+a mean insertion of 2.471 ns and 0.327 / 0.165 ns of skew (``runs/run12.rst``). Its clock network's power,
+8.236 mW (run11 8.188 mW), misses the aim of 8.0 mW, which stands in ``signoff/pending``, so release 1.3 is not
+cut. Release 1.2 stays the released layout.
+
+The RTL of commit 59a2a48 repairs three defects of release 1.2 (DR-41 to DR-43): a block ends 29 cycles after its
+last beat whatever the stream does after it, CENTROID saturates at -2^23, and APPLIED shows the written values
+once CONFIG_PENDING reads 0. Run13 lays it out on release 1.3's flow (``runs/run13.rst``) at 42.827 mW, with a
+clock network of 7.782 mW and a mean insertion of 2.511 ns, 0.011 ns above release 1.3's window. No release is
+cut from it.
 
 Changes
 ~~~~~~~
