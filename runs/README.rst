@@ -238,13 +238,30 @@ flow's own reports unless the column says sign-off.
      - none (23.33%, TopMetal1 counted)
      - 0 (router)
      - run10's placement
+   * - ``run12``
+     - ``make signoff`` from a clean checkout of 00d445b, ``SIGNOFF PASS`` (``run12.rst``)
+     - +0.248 ns extracted, +0.258 ns sign-off after the ECO
+     - 0 extracted
+     - +0.065 ns sign-off
+     - none (23.33%, TopMetal1 counted)
+     - 0 (sign-off, drc)
+     - 681,920 um2 of cells (sign-off)
+   * - ``run13``
+     - ``make signoff`` from a clean checkout of 59a2a48 (the repaired RTL), ``SIGNOFF FAIL`` on crossings (the
+       held data's new register name); sign-off of its layout from c945c76 ``SIGNOFF PASS`` (``run13.rst``)
+     - +0.159 ns extracted, +0.148 ns sign-off after the ECO
+     - 0 extracted
+     - +0.054 ns sign-off
+     - none (23.28%, TopMetal1 counted)
+     - 0 (sign-off, drc)
+     - 683,560 um2 of cells (sign-off)
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
 The layout picture ``layout.png`` is generated from run10's GDS with its ECO (release 1.2), and
-``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png`` (release 1.1) in the same way from run8's,
-run6's and run7's GDS, by::
+``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
+(release 1.1) in the same way from those runs' GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
        -rd lyp=build/platform/ihp-sg13g2/sg13g2.lyp -rd out=runs/layout.png -rd width=900
@@ -310,4 +327,13 @@ File                                 Copied from
 ``make-signoff-summary-run11.txt``   run11's ``build/signoff-steps/summary.txt``
 ``clock-report-run11.txt``           ``make clock-report`` on run11's views, run from the main checkout
 ``t50-routed.txt``                   trial t50's sign-off subset, power groups, clock report and ECO timing
+``signoff-final-run12.txt``          run12's step ``signoff``, notes left out
+``make-signoff-summary-run12.txt``   run12's ``build/signoff-steps/summary.txt``
+``clock-report-run12.txt``           run12's step ``clock-report``
+``power-groups-run12.txt``           ``scripts/power_groups.py`` on run12's sign-off power run
+``signoff-final-run13.txt``          run13's step ``signoff``, notes left out but those of the failed check
+``make-signoff-summary-run13.txt``   run13's ``build/signoff-steps/summary.txt``
+``clock-report-run13.txt``           run13's step ``clock-report``
+``power-groups-run13.txt``           ``scripts/power_groups.py`` on run13's sign-off power run against run12's
+``signoff-run13-c945c76.txt``        ``signoff run signoff/dce.toml --record`` on run13's layout from commit c945c76
 ==================================== ==========================================================================

@@ -5,13 +5,71 @@ lines of 2,048 complex samples over AXI4-Stream, correlates every line with the 
 blocks and an azimuth block of up to 1,024 pulses, resolves the PRF ambiguity from two range sub-looks, fits a
 weighted quadratic in range, and sends 64 centroids and three coefficients out over a 64-bit AXI4-Stream. It is
 configured over APB, which also starts a built-in test of the six SRAM macros and reads its result. The block is
-flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and about 31,900 logic cells.
+flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and about 32,000 logic cells.
 
 ![layout of dce](runs/layout.png)
 
 `runs/layout.png` is run10's GDS with its ECO (release 1.2, the released layout), drawn by
-`scripts/layout_picture.py` (command in `runs/README.rst`); run11's, of release 1.3, which is not cut, is
-`runs/layout_run11.png`, run8's is `runs/layout_run8.png` and release 1.1's is `runs/layout_run7.png`.
+`scripts/layout_picture.py` (command in `runs/README.rst`); run13's, of the repaired RTL below, is
+`runs/layout_run13.png`, run11's, of release 1.3, which is not cut, is `runs/layout_run11.png`, run8's is
+`runs/layout_run8.png` and release 1.1's is `runs/layout_run7.png`.
+
+## Repaired RTL (run13)
+
+![layout of dce, run13](runs/layout_run13.png)
+
+Three defects of release 1.2's RTL, seen at the ports, are repaired in the RTL of commit 59a2a48 and laid out
+again by run13 on release 1.3's flow (the trunk and the fanout split of run12), which the locked power goal of
+44.0 mW needs:
+
+- A block ends 29 `clk` cycles after its last beat whatever the stream does after it (DR-41). Before, a stream
+  that stopped one to three beats into the next line held the block's last sub-look samples, so the frame waited
+  for more beats, and a memory test started meanwhile dropped the block without a sign. In each of the four
+  cycles after TLAST the splitter's delay line now moves without a beat by a flush step that passes the next
+  line's held first beats (`doc/specification.rst`, Sub-look timing).
+- CENTROID saturates at -2^23 at ambiguity -128 with a negative fraction, where it wrapped to about +127.7 PRF
+  (DR-42). The reference model follows.
+- APPLIED takes ENABLE and BLOCK_LENGTH from the configuration transfer when it is acknowledged, one `pclk` cycle
+  before CONFIG_PENDING falls, so the first APPLIED read after CONFIG_PENDING reads 0 shows the values written
+  (DR-43). The status transfer no longer carries them.
+
+Each defect has a bench run that failed on release 1.2's RTL and passes on the repaired RTL: `block_pause`,
+`centroid_limit` (scene `tests/scenes/centroid_limit`) and `applied_pending`, and `line_start_pauses` (scene
+`tests/scenes/line_edges`) checks that pauses in the first beats of a line leave every frame unchanged
+(`tb/README.rst`). Signoff takes at most twelve bench runs, so each new run follows an existing one in the same
+simulation (`+then=NAME`). No ECO patch or metal change was made for the repairs.
+
+Run13 is one `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of commit 59a2a48 (`build/`
+linked to an empty folder, nothing in its clone changed while it ran; `runs/run13.rst`). Every project step
+passed, and its step `signoff` failed on one check, crossings: synthesis now names the configuration crossing's
+held-data registers `src_held`, after the new output that feeds APPLIED, and the crossing list named them
+`held_data`. Commit b50c54b renames the entry, and `signoff run signoff/dce.toml --record` on run13's layout from
+commit c945c76, which also holds the new bench runs, gave `SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record`
+(`runs/excerpts/signoff-run13-c945c76.txt`). No release is cut from run13: release 1.2 (run10) stays the
+released layout.
+
+| Figure | Target | run13 | run12 (release 1.3 flow, release 1.2 RTL) | Source |
+|---|---|---|---|---|
+| block end, frame, memory test after a pause of 1 to 3 beats | 29 cycles after the last beat; frame within 20,029 cycles; frame before the test | met on RTL and final netlist | not met (release 1.2 RTL) | `signoff`, bench and gatesim (`block_pause`) |
+| CENTROID at ambiguity -128 and a negative fraction; APPLIED after CONFIG_PENDING | 0x800000; the written values | met on RTL and final netlist | not met | `signoff`, bench and gatesim (`centroid_limit`, `applied_pending`) |
+| power at the workload, typical | at most 44.0 mW (locked goal) | 42.827 mW | 43.449 mW | `signoff`, power and goals |
+| clock network power: tree, balancing buffers, gates | release 1.3's aim at most 8.0 mW | 7.782 mW (6.460, 1.036, 0.286) | 8.236 mW | `scripts/power_groups.py` on the sign-off power run |
+| `core_clk` mean insertion on the views, slow | release 1.3's window 1.84 to 2.5 ns | 2.511 ns (fast 1.042 ns): 0.011 ns above the window | 2.471 ns | `clock-report` step |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.359 / 0.173 ns | 0.327 / 0.165 ns | `clock-report` step; `signoff`, goals |
+| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.159 / 0.512 ns; 0.788 / 0.327 ns | 1.216 / 0.511 ns; 0.915 / 0.348 ns | `clock-report` step |
+| setup and hold, both modes, every corner | at or above zero | +0.148 / +0.054 ns | +0.258 / +0.065 ns | `signoff`, slack |
+| static IR per rail, default activity / workload | under 2% | 0.25% / 0.41%; 0.045% / 0.031% | 0.21% / 0.32%; 0.045% / 0.033% | `6_report.log`; `signoff`, ir |
+| cells, scan | at most 62,000; eight chains within one flip-flop | 31,994 logic cells (40,571 synthesized); 640 x 4, 639 x 4 | 31,859 (40,274); 642, 641 x 7 | `signoff`, size; `check-floorplan` step |
+| latency, line rate, memory test, planted faults | 5 cycles (at most 7); 2,048 cycles a line; 20,483 cycles; 88 of 88 | 5 on RTL and both netlists; 2,048; 20,483; 88 of 88 on RTL and final netlist | the same | latency and memory-faults steps; `signoff`, bench |
+| global route, DRC, LVS | no overflow, 0, pass | none (23.28%), 0, pass | none (23.33%), 0, pass | `5_1_grt.log`; `signoff`, drc and lvs |
+
+Open items of the repaired RTL:
+
+- The register mean insertion, 2.511 ns at the slow corner, is 0.011 ns above release 1.3's window. The new
+  clock gates and the changed placement moved the tree, and no run tuned it again.
+- The bench sees a sub-look error only through AMBIGUITY, which is rounded, so a small error of the flush could
+  pass; `line_start_pauses` uses a scale of 0xFFFFFF to make it visible (`tb/README.rst`).
+- Every open item of releases 1.3 and 1.2 below stays, the five surviving mutants among them.
 
 ## Release 1.3 (not cut)
 
@@ -212,7 +270,8 @@ with and without supplies, SPEF of each corner, Liberty models of `func` and `sc
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
 release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
-release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run11's, of release 1.3, which is not cut,
+release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run13's, of the repaired RTL, name commit
+59a2a48 (tree clean) and database sha256 366d72da...; run11's, of release 1.3, which is not cut,
 name commit e29e049 (tree clean) and database sha256 84565e1d...; run8's name 34a8117 and
 b9d40c1b...; those of release 1.0
 are run4's (manifest of commit 73f9e88, database sha256 f3ecc7b6...). `doc/integration.rst` says how the chip
@@ -265,4 +324,4 @@ gate per lane, because the clock-sink report showed the shared gate's registers 
 arriving latest (2.78 to 2.94 ns against a mean of 2.48 ns). Release 1.2 adds the memory test
 (`rtl/memory_bist.sv` and the selections, compares and registers that serve it), which the release's plan asked
 for because neither a tester nor the system in orbit could test the macros; the outline was kept and not
-derived again.
+derived again. Commit 59a2a48 repairs three defects that bench runs showed at the ports (DR-41 to DR-43).
