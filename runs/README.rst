@@ -336,4 +336,5 @@ File                                 Copied from
 ``clock-report-run13.txt``           run13's step ``clock-report``
 ``power-groups-run13.txt``           ``scripts/power_groups.py`` on run13's sign-off power run against run12's
 ``signoff-run13-c945c76.txt``        ``signoff run signoff/dce.toml --record`` on run13's layout from commit c945c76
+``signoff-run13-1736631.txt``        ``signoff run --only`` of the bench checks on run13's layout from commit 1736631
 ==================================== ==========================================================================

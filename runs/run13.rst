@@ -36,6 +36,11 @@ folder, gave ``SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, rec
 netlist. The mutants check leaves the five survivors that ``tb/README.rst`` lists. ``runs/signoff.csv`` stays
 run10's, since no release is cut from run13.
 
+Commit 1736631 then folds repeated sequences of the bench into shared tasks, with every check and message kept.
+``signoff run signoff/dce.toml --only lock,design,bench,gatesim,coverage,mutants`` on run13's layout from that
+commit passed every item, with the same figures and the same five survivors
+(``runs/excerpts/signoff-run13-1736631.txt``).
+
 Sign-off's figures: power at the workload 42.827 mW (goal at most 44.0 mW), setup +0.148 ns, hold +0.054 ns,
 40,571 synthesized cells, cell area 683,560 um2, wire length 2,277,700 um.
 

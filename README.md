@@ -45,7 +45,8 @@ passed, and its step `signoff` failed on one check, crossings: synthesis now nam
 held-data registers `src_held`, after the new output that feeds APPLIED, and the crossing list named them
 `held_data`. Commit b50c54b renames the entry, and `signoff run signoff/dce.toml --record` on run13's layout from
 commit c945c76, which also holds the new bench runs, gave `SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record`
-(`runs/excerpts/signoff-run13-c945c76.txt`). No release is cut from run13: release 1.2 (run10) stays the
+(`runs/excerpts/signoff-run13-c945c76.txt`). The bench's later fold into shared tasks (commit 1736631) passed
+bench, gate-level simulation, coverage and mutants again on run13's layout. No release is cut from run13: release 1.2 (run10) stays the
 released layout.
 
 | Figure | Target | run13 | run12 (release 1.3 flow, release 1.2 RTL) | Source |
