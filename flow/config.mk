@@ -119,8 +119,16 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 25
 
 # routing, then decap beside the clock buffers and the macros' pin rows, then fill cells
-export PRE_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DCE_FLOW)/post_global_route.tcl
+# an antenna diode beside each macro input and each gate that a macro output drives (flow/macro_diodes.tcl),
+# within DCE_DIODE_REACH um of a gate's pin and DCE_DIODE_MACRO_REACH um beyond the halo from a macro pin. The
+# rows in front of the macros' address and control pins are full, and the nearest free sites there lay up to
+# 30 um beyond the halo (run14's tree database: 64 of 1,700 macro-pin diodes beyond 15 um, the farthest at 50 um
+# from its pin, with every other cell held in place or free to move alike)
+export DCE_DIODE_CELL = sg13g2_antennanp
+export DCE_DIODE_REACH = 15
+export DCE_DIODE_MACRO_REACH = 35
 export POST_DETAIL_ROUTE_TCL = $(DCE_FLOW)/supplies.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DCE_FLOW)/pre_detail_route.tcl
 export PRE_FILLCELL_TCL = $(DCE_FLOW)/decap.tcl

@@ -162,6 +162,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# a diode again beside each macro input and each gate behind a macro output whose net the repair split
+source $::env(DCE_FLOW)/macro_diodes.tcl
+::dce_macro_diodes
+
 # wires of every net whose pins changed or moved
 set changed {}
 foreach inst [$block getInsts] {

@@ -2,6 +2,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(DCE_FLOW)/config.mk $(DCE_FLOW)/outline.mk $
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(DCE_FLOW)/pins.tcl $(DCE_FLOW)/macros.tcl $(DCE_FLOW)/fences.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(DCE_FLOW)/scan_stitch.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(DCE_FLOW)/pre_cts.tcl $(DCE_FLOW)/clock_trunk.tcl $(DCE_FLOW)/trunk_parasitics.tcl $(DCE_FLOW)/clock_fanout.tcl $(DCE_FLOW)/macro_clock.tcl $(DCE_FLOW)/clock_report.tcl $(DCE_FLOW)/post_cts.tcl $(DCE_FLOW)/clock_tree.tcl $(DCE_FLOW)/clock_branches.tcl $(DCE_FLOW)/clock_procs.tcl $(DCE_FLOW)/dce.sdc
+$(RESULTS_DIR)/5_1_grt.odb: $(DCE_FLOW)/pre_global_route.tcl $(DCE_FLOW)/post_global_route.tcl $(DCE_FLOW)/global_route.tcl $(DCE_FLOW)/macro_diodes.tcl $(DCE_FLOW)/supplies.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(DCE_FLOW)/pre_detail_route.tcl
 $(RESULTS_DIR)/5_3_fillcell.odb: $(DCE_FLOW)/decap.tcl
 
