@@ -912,6 +912,27 @@ the west macro column the detailed router stalled at about 750 TopMetal1 faults 
 3.28 um tracks the global router puts far fewer nets on TopMetal1 (demand 333 against 10,551 routing cells in
 run8c), and the crossing nets go round the columns on Metal2 to Metal5.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+Every SRAM input, and every cell input that an SRAM output drives, has an ``sg13g2_antennanp`` of its own beside
+it (``flow/macro_diodes.tcl``). ``check_antennas``, in the flow and in sign-off, sees an SRAM only through its
+abstract, and passes nets that break the kit's cumulative ratio in the GDS, where the wire and gates inside the
+macro count. The kit's own antenna deck passes most of them too, because it counts a driver's diffusion as
+soon as any metal joins it, even one above the layer being judged. Measured with a driver or diode counted
+only from the metal that joins it, three nets of the layout without these diodes broke the ratio of 200 at
+an SRAM address pin, at 239 to 248 on Metal4. The diode, joined to the pin by a short wire on a low layer,
+protects the net from the first metal on.
+
+The diodes go in before global routing, after the clock tree, one to each such pin: for an SRAM pin in the
+first rows beyond the 20 um halo across from the pin, for a gate at the gate. They are legalised with every
+other cell held in place. The repair after global routing and the ECO can split a net from its diode: each
+runs the same procedure again, which keeps a pin's diode while it lies on the pin's net within reach and adds
+one where it does not. The flow stops if a diode lands more than ``DCE_DIODE_REACH`` (15 um) from its gate
+or more than ``DCE_DIODE_MACRO_REACH`` (35 um) beyond the halo from its SRAM pin (``flow/config.mk``): the
+rows in front of the address and control pins are full, and the nearest free sites there lie up to 30 um
+beyond the halo.
+
 Power grid
 ----------
 
