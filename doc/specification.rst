@@ -933,6 +933,13 @@ or more than ``DCE_DIODE_MACRO_REACH`` (35 um) beyond the halo from its SRAM pin
 rows in front of the address and control pins are full, and the nearest free sites there lie up to 30 um
 beyond the halo.
 
+In run14 (``runs/run14.rst``) the procedure placed 2,085 diodes before global routing, 1,700 at SRAM pins and
+385 at gates, the farthest 50.0 um from its SRAM pin (30 um beyond the halo) and 13.6 um from its gate; 38
+more after the repair that follows global routing and 30 more in the ECO. The hand-off layout holds 2,226
+``sg13g2_antennanp``: these 2,153 and 73 that ``repair_antennas`` placed (46 after global routing, 25 in
+detailed routing, 2 in the ECO). The deck that counts a driver or diode only from the metal that joins it
+found no net over any ratio of the kit in run14's GDS.
+
 Power grid
 ----------
 

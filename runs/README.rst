@@ -255,12 +255,21 @@ flow's own reports unless the column says sign-off.
      - none (23.28%, TopMetal1 counted)
      - 0 (sign-off, drc)
      - 683,560 um2 of cells (sign-off)
+   * - ``run14``
+     - ``make signoff`` from a clean checkout of 43c8549 (antenna diodes at the SRAMs), ``SIGNOFF PASS``
+       (``run14.rst``)
+     - +0.125 ns extracted, +0.175 ns sign-off after the ECO
+     - 0 extracted
+     - +0.052 ns sign-off
+     - none (23.37%, TopMetal1 counted)
+     - 0 (sign-off, drc)
+     - 696,130 um2 of cells (sign-off)
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
 The layout picture ``layout.png`` is generated from run10's GDS with its ECO (release 1.2), and
-``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
+``layout_run14.png``, ``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
 (release 1.1) in the same way from those runs' GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
@@ -337,4 +346,9 @@ File                                 Copied from
 ``power-groups-run13.txt``           ``scripts/power_groups.py`` on run13's sign-off power run against run12's
 ``signoff-run13-c945c76.txt``        ``signoff run signoff/dce.toml --record`` on run13's layout from commit c945c76
 ``signoff-run13-1736631.txt``        ``signoff run --only`` of the bench checks on run13's layout from commit 1736631
+``signoff-final-run14.txt``          run14's step ``signoff``, notes left out
+``make-signoff-summary-run14.txt``   run14's ``build/signoff-steps/summary.txt``
+``clock-report-run14.txt``           run14's step ``clock-report``
+``power-groups-run14.txt``           ``scripts/power_groups.py`` on run14's sign-off power run
+``antenna-strict-run14.txt``         the stricter antenna deck, by hand, on run14's GDS before and after the ECO
 ==================================== ==========================================================================

@@ -10,9 +10,48 @@ flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and 
 ![layout of dce](runs/layout.png)
 
 `runs/layout.png` is run10's GDS with its ECO (release 1.2, the released layout), drawn by
-`scripts/layout_picture.py` (command in `runs/README.rst`); run13's, of the repaired RTL below, is
-`runs/layout_run13.png`, run11's, of release 1.3, which is not cut, is `runs/layout_run11.png`, run8's is
-`runs/layout_run8.png` and release 1.1's is `runs/layout_run7.png`.
+`scripts/layout_picture.py` (command in `runs/README.rst`); run14's, with the antenna diodes at the SRAMs, is
+`runs/layout_run14.png`, run13's, of the repaired RTL below, is `runs/layout_run13.png`, run11's, of release 1.3,
+which is not cut, is `runs/layout_run11.png`, run8's is `runs/layout_run8.png` and release 1.1's is
+`runs/layout_run7.png`.
+
+## Antenna diodes at the macros (run14)
+
+![layout of dce, run14](runs/layout_run14.png)
+
+Measured on the GDS with the kit's antenna deck changed to count a driver or diode only from the metal that
+joins it, run13's layout (the flow of commit 1d2bb3e) broke the kit's cumulative antenna ratio of 200 on three
+nets into SRAM address pins, at 239 to 248 on Metal4, while sign-off's antenna check and the kit's own deck
+passed them. `check_antennas` sees an SRAM only through its abstract, and the kit's deck counts a driver once
+any metal joins it. The flow now puts an `sg13g2_antennanp` beside every SRAM input and beside every cell
+input that an SRAM output drives, before global routing, and again where the repair after global routing or
+the ECO splits a net from its diode (`flow/macro_diodes.tcl`; `doc/specification.rst`, Antenna diodes).
+
+Run14 is one `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of commit 43c8549, the flow
+with these diodes (`build/` linked to an empty folder; `runs/run14.rst`). Its step `signoff` gave
+`SIGNOFF PASS dce: 31 passed; not applicable: rebuilt, levels, record`, and every project step passed
+(`runs/excerpts/signoff-final-run14.txt`, `runs/excerpts/make-signoff-summary-run14.txt`). The layout holds
+2,153 such diodes and 73 that `repair_antennas` placed, and the stricter deck finds no net over any of the kit's
+antenna ratios in its GDS, before or after the ECO (`runs/excerpts/antenna-strict-run14.txt`).
+
+| Figure | Target | run14 | run13 | Source |
+|---|---|---|---|---|
+| nets over the kit's antenna ratios, driver or diode counted only from the metal that joins it | none over the kit's ratios (200 on each metal) | 0 | 3, at 239 to 248 on Metal4, into SRAM address pins | the stricter deck on the GDS, by hand |
+| antenna diodes in the layout | one beside each SRAM input and each gate behind an SRAM output | 2,153 (2,085 before global route, 38 after its repair, 30 in the ECO) and 73 from `repair_antennas` | none at the SRAMs (`repair_antennas`' count not recorded) | `5_1_grt.log`, `6_0_eco.log` (FLW-0964); `eco/6_final.def` |
+| power at the workload, typical | at most 44.0 mW (locked goal) | 43.028 mW | 42.827 mW | `signoff`, power and goals |
+| clock network power: tree, balancing buffers, gates | release 1.3's aim at most 8.0 mW | 7.863 mW (6.543, 1.034, 0.286) | 7.782 mW | `scripts/power_groups.py` on the sign-off power run |
+| `core_clk` mean insertion on the views, slow | release 1.3's window 1.84 to 2.5 ns | 2.513 ns (fast 1.042 ns): 0.013 ns above the window | 2.511 ns | `clock-report` step |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.315 / 0.143 ns | 0.359 / 0.173 ns | `clock-report` step; `signoff`, goals |
+| macro clock advance, slow / fast; macro input hold | at least 0.85 / 0.35 ns; positive | 1.128 / 0.502 ns; 0.765 / 0.323 ns | 1.159 / 0.512 ns; 0.788 / 0.327 ns | `clock-report` step |
+| setup and hold, both modes, every corner | at or above zero | +0.175 / +0.052 ns | +0.148 / +0.054 ns | `signoff`, slack |
+| static IR per rail, default activity / workload | under 2% | 0.24% / 0.42%; 0.044% / 0.031% | 0.25% / 0.41%; 0.045% / 0.031% | `6_report.log`; `signoff`, ir |
+| global route, DRC, LVS | no overflow, 0, pass | none (23.37%), 0, pass | none (23.28%), 0, pass | `5_1_grt.log`; `signoff`, drc and lvs |
+
+Sign-off's antenna check does not see these nets, so the figure in the antenna row comes from the deck above, run
+by hand on run14's GDS; its recipe and counts are in `runs/excerpts/antenna-strict-run14.txt`. It is not a
+project check and `make` does not run it. No release is cut from run14: release 1.2's layout (run10), the
+released one, has none of these diodes and was not measured with this deck, so the same kind of fault may stand in
+it.
 
 ## Repaired RTL (run13)
 
@@ -240,7 +279,7 @@ rebuilt, levels`. The release commit, 67fd516, has the same RTL, bench, constrai
 | full scan, eight chains balanced to one flop | 613, 613, 613, 613, 612, 612, 612, 612; every chain shifts on the final netlist | `check-floorplan`, `scan-sim` steps |
 | clock gating throughout | 77 gates; 95.7% of `core_clk` flops and 90.2% of `apb_clk` flops gated | `clock-report` step |
 | outline 1.5:1, long side south, 52% starting utilization | die 2018.40 by 1345.68 um (2,716,121 um2, goal at most 2,716,300), core 1985.76 by 1323.00 um at 52% | `signoff`, goals; `check-floorplan` step |
-| Metal1 to TopMetal1 | routed within them, 0 DRC, 0 antenna violations | `signoff`, routing, drc, antenna |
+| Metal1 to TopMetal1 | routed within them, 0 DRC, 0 antenna violations in sign-off's check, which does not see the nets into the SRAMs (see run14) | `signoff`, routing, drc, antenna |
 | static IR drop under 3% per rail | 0.19% on VDD and 0.17% on VSS, fed at the TopMetal1 pin shapes | `signoff`, ir |
 | macro clock ahead of the registers for macro input hold | 1.37 to 1.82 ns slow, 0.62 to 0.82 ns fast; macro input hold slack 0.568 and 0.306 ns | `clock-report` step |
 | no RM_IHPSG13_1P_1024x64 in any view | none in the netlists, abstract, GDS and timing models | `check-withdrawn` step |
@@ -271,7 +310,8 @@ with and without supplies, SPEF of each corner, Liberty models of `func` and `sc
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
 release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
-release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run13's, of the repaired RTL, name commit
+release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run14's, with the antenna diodes at the
+SRAMs, name commit 43c8549 (tree clean) and database sha256 53e125e3...; run13's, of the repaired RTL, name commit
 59a2a48 (tree clean) and database sha256 366d72da...; run11's, of release 1.3, which is not cut,
 name commit e29e049 (tree clean) and database sha256 84565e1d...; run8's name 34a8117 and
 b9d40c1b...; those of release 1.0
