@@ -962,8 +962,11 @@ the grid as follows.
        strap. A via stack joins every rail of the strap's net.
    * - Metal5
      - Horizontal straps, 4.0 um wide, a VDD and VSS pair every 50.4 um, over the standard-cell area and cut at
-       the macros. Over each macro, straps 2.0 um wide at a 20 um pitch cross the macro's Metal4 ``VDD!``,
-       ``VDDARRAY!`` and ``VSS!`` pins. Both kinds are tied down to Metal4 and up to TopMetal1.
+       the macros. The first VSS strap is centred 11.97 um above the south edge of the core. A rail's via
+       stack to TopMetal1 leaves a Metal5 pad 0.62 um tall on the rail, and at this offset every such pad
+       overlaps a strap or stands at least 0.84 um from one, where the kit asks 0.24 um beside a line wider
+       than 0.39 um (M5.e). Over each macro, straps 2.0 um wide at a 20 um pitch cross the macro's Metal4
+       ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Both kinds are tied down to Metal4 and up to TopMetal1.
    * - TopMetal1
      - Vertical straps, 2.2 um wide, a VDD and VSS pair every 75.6 um (20 rows), the two nets 37.8 um apart.
        The first VSS strap is centred 13.6 um in from the west edge of the core. Each strap runs the full

@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Every Metal4 strap then stands at least 3.2 um off the centre of a TopMetal1 strap, so that their via
 # stacks keep apart.
 add_pdn_stripe -grid core -layer Metal4 -width 2.2 -pitch 25.2 -offset 4.2
-add_pdn_stripe -grid core -layer Metal5 -width 4.0 -pitch 50.4 -offset 12.6
+# The Metal5 offset puts the first VSS strap's centre 11.97 um above the south edge of the core. Each via stack
+# from a rail to TopMetal1 leaves a Metal5 pad 0.62 um tall on the rail's centre line, and the rails repeat every
+# 3.78 um, so the straps' edges meet them at three phases 1.26 um apart. At this offset every pad overlaps a strap
+# or stands 0.84 um or more from one, clear of the kit's 0.24 um beside a line over 0.39 um wide (M5.e), which
+# pdngen does not hold between shapes of a net.
+add_pdn_stripe -grid core -layer Metal5 -width 4.0 -pitch 50.4 -offset 11.97
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 Metal4}
