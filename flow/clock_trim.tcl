@@ -117,7 +117,8 @@ foreach clock {core_clk apb_clk} {
             lassign [$inst getLocation] x y
             insert_buffer -buffer_cell $::env(DCE_CLOCK_DELAY_BUFFER) -net [get_nets -of_objects $load] \
                 -load_pins $load -location [list [expr {$x / double($trim_dbu)}] [expr {$y / double($trim_dbu)}]] \
-                -buffer_name eco_clock_delay_${clock}_$lifted -net_name eco_clock_delay_net_${clock}_$lifted
+                -buffer_name ${::eco_name}_clock_delay_${clock}_$lifted \
+                -net_name ${::eco_name}_clock_delay_net_${clock}_$lifted
             incr lifted
             incr count
         }

@@ -1,3 +1,7 @@
+# One round of the ECO: eco on the routed base, eco2 on eco's own routed and extracted result. Cells, nets and
+# reports that a round adds carry its name.
+set ::eco_name $::env(DCE_ECO_NAME)
+
 # libraries at both corners, routed base database
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -62,7 +66,7 @@ global_route -start_incremental
 # (run9: 2.514 against 2.424 ns, an sg13g2_xnor2_1 driving 430 um), so a net counts as overloaded from
 # DCE_ECO_SLEW_GUARD percent under the limit.
 set_max_transition [expr {$::env(DCE_ECO_SLEW_LIMIT) * (1 - $::env(DCE_ECO_SLEW_GUARD) / 100.0)}] [current_design]
-set violators $::env(REPORTS_DIR)/6_0_eco_violators.rpt
+set violators $::env(REPORTS_DIR)/6_0_${::eco_name}_violators.rpt
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
 set_max_transition $::env(DCE_ECO_SLEW_LIMIT) [current_design]
 set overloaded {}
@@ -80,8 +84,8 @@ foreach name [lsort [dict keys $overloaded]] {
     set net [dict get $overloaded $name]
     set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
     set box [$driver getBBox]
-    insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_driver_$count \
-        -net_name eco_driven_$count \
+    insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name ${::eco_name}_driver_$count \
+        -net_name ${::eco_name}_driven_$count \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     incr count
 }
@@ -103,8 +107,8 @@ foreach inst [$block getInsts] {
         }
         if {max($low, $high eq "" ? 0 : $high) < $::env(DCE_ECO_MACRO_CAP)} continue
         set box [[sta::sta_to_db_pin $pin] getBBox]
-        insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name eco_macro_driver_$count \
-            -net_name eco_macro_driven_$count \
+        insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net $net -buffer_name ${::eco_name}_macro_driver_$count \
+            -net_name ${::eco_name}_macro_driven_$count \
             -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
         incr count
     }
@@ -130,7 +134,7 @@ foreach name [lsort [dict keys $far_sinks]] {
     set pins [lmap pin_name [lsort [lmap pin [dict get $far_sinks $name] {get_full_name $pin}]] {get_pins $pin_name}]
     lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
     insert_buffer -buffer_cell $::env(DCE_ECO_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -buffer_name eco_clock_$count -net_name eco_clock_net_$count -location [list [expr {$x / double($dbu)}] \
+        -buffer_name ${::eco_name}_clock_$count -net_name ${::eco_name}_clock_net_$count -location [list [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}]]
     utl::info FLW 954 "[llength $pins] registers on $name buffered beside [get_full_name [lindex $pins 0]]"
     incr count
@@ -192,7 +196,7 @@ utl::info FLW 951 "[dict size $changed] cells new, resized or moved, wires of $u
 global_route -end_incremental
 
 # the base routes with the router's default seed
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -or_seed -1 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_${::eco_name}_drc.rpt -droute_end_iter 64 -or_seed -1 -verbose 1]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(DCE_CLOCK_TOP_LAYER)
 detailed_route {*}$route_args
 
@@ -203,7 +207,7 @@ while {[check_antennas] && $rounds < 5} {
     detailed_route {*}$route_args
     incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_${::eco_name}_antennas.log
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -6,7 +6,10 @@ $(RESULTS_DIR)/5_1_grt.odb: $(DCE_FLOW)/pre_global_route.tcl $(DCE_FLOW)/post_gl
 $(RESULTS_DIR)/5_2_route.odb: $(DCE_FLOW)/pre_detail_route.tcl
 $(RESULTS_DIR)/5_3_fillcell.odb: $(DCE_FLOW)/decap.tcl
 
-# ECO on the routed base database, written as the fill stage of its own variant. Its settings stay out of
+# ECO on the routed base database, written as the fill stage of its own variant, in two rounds. The first
+# times the nets that it changes from their placement, so the second repairs again on the first's routed and
+# extracted wires. The clock trim runs in the first round only: its removal of a chain buffer joins a load to
+# an extracted net, on which the second round's repair stops (EST-0104). The ECO's settings stay out of
 # config.mk, on which every stage of the base variant depends.
 DCE_ECO_START ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
 export DCE_ECO_SLEW_MARGIN ?= 20
@@ -35,6 +38,11 @@ do-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	(DCE_EXTRACT_ODB=$(DCE_ECO_START) DCE_EXTRACT_SPEF=$(RESULTS_DIR)/6_0_eco \
 		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/extract.tcl) 2>&1 | tee $(LOG_DIR)/6_0_extract.log
-	(DCE_ECO_START=$(DCE_ECO_START) DCE_ECO_SPEF=$(RESULTS_DIR)/6_0_eco \
+	(DCE_ECO_NAME=eco DCE_ECO_START=$(DCE_ECO_START) DCE_ECO_SPEF=$(RESULTS_DIR)/6_0_eco \
 		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/eco.tcl) 2>&1 | tee $(LOG_DIR)/6_0_eco.log
+	mv $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_0_eco.odb
+	(DCE_EXTRACT_ODB=$(RESULTS_DIR)/6_0_eco.odb DCE_EXTRACT_SPEF=$(RESULTS_DIR)/6_0_eco2 \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/extract.tcl) 2>&1 | tee $(LOG_DIR)/6_0_extract2.log
+	(DCE_ECO_NAME=eco2 DCE_ECO_CLOCK_ROUNDS=0 DCE_ECO_START=$(RESULTS_DIR)/6_0_eco.odb DCE_ECO_SPEF=$(RESULTS_DIR)/6_0_eco2 \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(DCE_FLOW)/eco.tcl) 2>&1 | tee $(LOG_DIR)/6_0_eco2.log
 	cp $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/6_final.sdc

@@ -26,7 +26,7 @@ foreach cell [::clock_network] {
         set role trunk
     } elseif {[dict exists $macro_branch $name]} {
         set role "macro branch"
-    } elseif {[regexp {^(clkdelay|clkbal|eco_clock_delay)_} $name]} {
+    } elseif {[regexp {^(clkdelay|clkbal|eco[0-9]*_clock_delay)_} $name]} {
         set role delay
     } else {
         set role branch

@@ -5,7 +5,7 @@ read_db $::env(DELAY_CHAINS_ODB)
 set block [ord::get_db_block]
 set classes [dict create]
 proc ::is_chain {inst} {
-    return [regexp {^(clkdelay|eco_clock_delay)_} [$inst getName]]
+    return [regexp {^(clkdelay|eco[0-9]*_clock_delay)_} [$inst getName]]
 }
 foreach inst [$block getInsts] {
     if {![::is_chain $inst]} continue

@@ -54,7 +54,7 @@ proc group_of {inst tree} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} { return macros }
-    if {[regexp {^(clkbal|clkdelay|eco_clock_delay)_} $name]} { return balancing }
+    if {[regexp {^(clkbal|clkdelay|eco[0-9]*_clock_delay)_} $name]} { return balancing }
     if {[string match hold* $name] && [string match sg13g2_dlygate* $master]} { return hold }
     if {[string match *lgcp* $master]} { return clock_gates }
     if {[dict exists $tree $name]} {
