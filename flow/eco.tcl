@@ -143,7 +143,35 @@ foreach name [lsort [dict keys $far_sinks]] {
 # the clock's branches trimmed on the extracted wires, ahead of the repair so that hold sees the final tree
 source $::env(DCE_FLOW)/clock_trim.tcl
 
+# The flow's timer counts the antenna diodes at a net's gates as loads, and sign-off does not. A net that is over
+# the Liberty's fanout limit only by its diodes is held out of repair_design, which would otherwise put one
+# more buffer stage on it: on run15's layout the SRAM bit-mask chains, four pins and four diodes for each
+# buffer, got two more stages in the ECO and missed setup at sign-off.
+set diode_held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads [llength [$net getBTerms]]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $::env(DCE_DIODE_CELL)} {
+            incr diodes
+        } else {
+            incr loads
+        }
+    }
+    if {$diodes > 0 && $loads <= $::env(DCE_ECO_FANOUT_LIMIT) && $loads + $diodes > $::env(DCE_ECO_FANOUT_LIMIT)} {
+        lappend diode_held [get_nets [$net getName]]
+    }
+}
+utl::info FLW 966 "[llength $diode_held] nets over the fanout limit only by their diodes held out of repair_design"
+if {[llength $diode_held] > 0} {
+    set_dont_touch $diode_held
+}
 repair_design -slew_margin $::env(DCE_ECO_SLEW_MARGIN) -cap_margin $::env(DCE_ECO_CAP_MARGIN) -verbose
+if {[llength $diode_held] > 0} {
+    unset_dont_touch $diode_held
+}
 # Buffers stay in: removing one merges two nets' global routes, which the router cannot do while its routes
 # come from detailed wires (GRT-0703). Resizing still turns surplus hold delay cells into buffers.
 repair_timing -setup -setup_margin $::env(DCE_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose

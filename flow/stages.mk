@@ -28,6 +28,8 @@ export DCE_ECO_SLEW_LIMIT ?= 2.5074
 export DCE_ECO_SLEW_GUARD ?= 5
 # 95% of the macros' 64 fF output limit, in pF
 export DCE_ECO_MACRO_CAP ?= 0.0608
+# the Liberty's max_fanout of every cell
+export DCE_ECO_FANOUT_LIMIT ?= 8
 
 # sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner with
 # 12% less, at nominal resistance
