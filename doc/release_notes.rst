@@ -213,6 +213,13 @@ Open items of release 1.2
        voltages are not covered (:doc:`specification`, Memory test).
    * - IR drop and power
      - Static only, as in release 1.1.
+   * - ``dce:drc:rule/M5.e``
+     - The power grid of releases 1.1 and 1.2 leaves the Metal5 pad of 576 rail-to-TopMetal1 via stacks 0.21 um
+       beside a 4.0 um Metal5 strap, where the kit's M5.e asks 0.24 um. Sign-off's drc passes them; the kit's
+       deck with that check unshielded finds 1,152 items (576 pairs) on release 1.2's and release 1.1's
+       floorplan databases, rebuilt from their release commits, whose straps are those of the routed layouts
+       (``runs/excerpts/metal-space-run17.txt``). The flow from commit 0d2ce10 moves the straps clear; no
+       release is cut from it.
 
 Release 1.1
 -----------
@@ -373,6 +380,8 @@ Open items of release 1.1
        (``runs/tree_trials_1_1.rst``).
    * - Mutants, memory test, static IR
      - As in release 1.0 below.
+   * - ``dce:drc:rule/M5.e``
+     - As under release 1.2: the same grid, 576 pairs on its floorplan database.
 
 Release 1.0
 -----------

@@ -1420,6 +1420,16 @@ its input from the removed buffer's input net. In a round, no buffer is chosen a
 choice already moves. Last, a driver of registers whose clock slew is over 0.22 ns at the slow corner goes up
 one size.
 
+The ECO runs in two rounds (``do-eco`` in ``flow/stages.mk``). Each round buffers the nets over their slew or
+capacitance limits once routed, repairs slew, capacitance, fanout, setup with a margin of 0.15 ns and hold with
+a margin of 0.05 ns, and routes the nets that it changed again. A round times those nets from their placement
+until they are routed, so the second round starts from the first round's own routed and extracted wires and
+repairs what they show. The clock trim above runs in the first round only: taking a chain buffer out joins a
+load to an extracted net, and the repair stops on such a net (EST-0104). The flow's timer counts the antenna
+diodes at a net's gates as loads, and sign-off does not, so a net over the Liberty's fanout limit of 8 only by
+its diodes is held out of ``repair_design`` (FLW-0966). Without that, each round put one more buffer stage on the
+bit-mask chains in front of the SRAMs, whose buffers each drive four macro pins, four diodes and the next buffer.
+
 Macro branch and insertion aim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -264,12 +264,39 @@ flow's own reports unless the column says sign-off.
      - none (23.37%, TopMetal1 counted)
      - 0 (sign-off, drc)
      - 696,130 um2 of cells (sign-off)
+   * - ``run15``
+     - ``make signoff`` from a clean checkout of 0d2ce10 (Metal5 straps clear of the via stacks' pads),
+       ``SIGNOFF FAIL`` on slack and electrical (``run15.rst``)
+     - +0.118 ns extracted, -0.056 ns sign-off after the ECO
+     - 0 extracted, -0.258 ns sign-off
+     - +0.066 ns sign-off
+     - none (23.71%, TopMetal1 counted)
+     - 0 (sign-off, drc)
+     - 699,830 um2 of cells (sign-off)
+   * - ``run16``
+     - ``make signoff`` from a clean checkout of a598cdb, stopped in its ECO; routed base byte-identical to
+       run15's (``run15.rst``)
+     - as run15's base
+     - as run15's base
+     - as run15's base
+     - as run15's base
+     - not reached
+     - as run15's base
+   * - ``run17``
+     - ECO, views, sign-off and project steps of e867c99 on run15's routed base, ``SIGNOFF PASS``
+       (``run17.rst``)
+     - +0.118 ns extracted base, +0.167 ns sign-off after the ECO
+     - 0 extracted
+     - +0.066 ns sign-off
+     - none (run15's base)
+     - 0 (sign-off, drc)
+     - 699,360 um2 of cells (sign-off)
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
 
 The layout picture ``layout.png`` is generated from run10's GDS with its ECO (release 1.2), and
-``layout_run14.png``, ``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
+``layout_run17.png``, ``layout_run14.png``, ``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
 (release 1.1) in the same way from those runs' GDS, by::
 
    klayout -zz -r scripts/layout_picture.py -rd gds=build/flow/results/ihp-sg13g2/dce/eco/6_final.gds \
@@ -351,4 +378,10 @@ File                                 Copied from
 ``clock-report-run14.txt``           run14's step ``clock-report``
 ``power-groups-run14.txt``           ``scripts/power_groups.py`` on run14's sign-off power run
 ``antenna-strict-run14.txt``         the stricter antenna deck, by hand, on run14's GDS before and after the ECO
+``signoff-final-run15.txt``          run15's step ``signoff``, notes left out
+``make-signoff-summary-run15.txt``   run15's ``build/signoff-steps/summary.txt``
+``signoff-final-run17.txt``          run17's step ``signoff``, notes left out
+``make-signoff-summary-run17.txt``   run17's ``build/signoff-steps/summary.txt``
+``clock-report-run17.txt``           run17's step ``clock-report``: the figures
+``metal-space-run17.txt``            the kit's deck with its space-beside-a-wide-line checks unshielded, by hand, on floorplans and layouts from 348cd59 to run17
 ==================================== ==========================================================================

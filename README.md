@@ -10,10 +10,56 @@ flat on IHP SG13G2, at 115 MHz, with four 512x64 and two 256x64 SRAM macros and 
 ![layout of dce](runs/layout.png)
 
 `runs/layout.png` is run10's GDS with its ECO (release 1.2, the released layout), drawn by
-`scripts/layout_picture.py` (command in `runs/README.rst`); run14's, with the antenna diodes at the SRAMs, is
+`scripts/layout_picture.py` (command in `runs/README.rst`); run17's, with the Metal5 straps clear of the via
+stacks' pads, is `runs/layout_run17.png`, run14's, with the antenna diodes at the SRAMs, is
 `runs/layout_run14.png`, run13's, of the repaired RTL below, is `runs/layout_run13.png`, run11's, of release 1.3,
 which is not cut, is `runs/layout_run11.png`, run8's is `runs/layout_run8.png` and release 1.1's is
 `runs/layout_run7.png`.
+
+## Metal5 straps clear of the via stacks (run17)
+
+![layout of dce, run17](runs/layout_run17.png)
+
+On the layout of commit 348cd59 the Metal5 pad that each rail's via stack to TopMetal1 leaves on its rail stood
+0.21 um beside a 4.0 um Metal5 strap at 576 places, where the kit's M5.e asks 0.24 um beside a line wider than
+0.39 um over a parallel run of more than 1.0 um (`dce:drc:rule/M5.e`). Sign-off's drc passed them: the kit's
+KLayout deck checks M5.e as the space between the metal and its own wide part, and there a pair of two wide
+shapes is shielded by the shapes' own copies. The Metal5 straps now sit 0.63 um lower (offset 11.97 um, commit
+0d2ce10), where every such pad overlaps a strap or stands 0.84 um or more from one (`doc/specification.rst`,
+Power grid).
+
+The grid moved the placement, and run15, the clean `make signoff` of 0d2ce10, failed sign-off on setup
+(-0.056 ns into eight SRAM bit-mask pins) and on one register output at 300.1 fF against 300 fF
+(`runs/run15.rst`). The ECO had put two more buffer stages on the bit-mask chain: the flow's timer counts the
+antenna diodes at the SRAM pins as loads and read a fanout of 9 where sign-off reads 5. The ECO now runs two
+rounds, the second on the first round's extracted wires, and holds a net that is over the fanout limit only by
+its diodes out of `repair_design` (commits a598cdb and e867c99; `doc/specification.rst`, Clock tree).
+
+Run17 is the ECO, views, sign-off and project steps of commit e867c99 on run15's routed base, run in the order
+and with the commands of `make signoff` after its `final` step (`runs/run17.rst`); the base is what a clean
+checkout builds, byte for byte (run16's base stages, then stopped). It gave `SIGNOFF PASS dce: 31 passed; not
+applicable: rebuilt, levels, record`, and every project step passed (`runs/excerpts/signoff-final-run17.txt`,
+`runs/excerpts/make-signoff-summary-run17.txt`). It is not a clean `make signoff`: one of commit e867c99 from an
+empty `build/` has not been run.
+
+| Figure | Target | run17 | run15 | run14 | Source |
+|---|---|---|---|---|---|
+| `dce:drc:rule/M5.e`: Metal5 pairs under 0.24 um beside a line over 0.39 um wide, parallel run over 1.0 um | none | 0 | 0 | 576 (on the rebuilt layout of 348cd59, run14's flow) | the kit's deck with that check unshielded, by hand |
+| sign-off | `SIGNOFF PASS` | PASS, 31 passed | FAIL: slack, electrical | PASS | `signoff` |
+| setup and hold, both modes, every corner | at or above zero | +0.167 / +0.066 ns | -0.056 / +0.066 ns | +0.175 / +0.052 ns | `signoff`, slack |
+| capacitance at the slow corner | within the Liberty's limits | within | one register output at 300.1 fF (300) | within | `signoff`, electrical |
+| power at the workload, typical | at most 44.0 mW (locked goal) | 43.191 mW | 43.256 mW | 43.028 mW | `signoff`, power and goals |
+| `core_clk` mean insertion on the views, slow | release 1.3's window 1.84 to 2.5 ns | 2.781 ns (fast 1.149 ns): 0.281 ns above the window | 2.781 ns | 2.513 ns | `clock-report` step |
+| `core_clk` skew on the views, slow / fast | at most 0.40 / 0.25 ns | 0.307 / 0.167 ns | 0.306 / 0.166 ns | 0.315 / 0.143 ns | `clock-report` step; `signoff`, goals |
+| static IR per rail at the workload, VSS / VDD | under 3% (sign-off) | 0.037% / 0.035% | 0.037% / 0.035% | 0.031% / 0.044% | `signoff`, ir |
+| global route, DRC, LVS | no overflow, 0, pass | none (23.71%, run15's base), 0, pass | none (23.71%), 0, pass | none (23.37%), 0, pass | `5_1_grt.log`; `signoff`, drc and lvs |
+
+The M5.e figures come from the kit's deck with its space-beside-a-wide-line checks made unshielded, run by hand
+outside the repository; its recipe and counts, on the floorplans and layouts named here and on the floorplan
+databases of releases 1.0 to 1.2, are in `runs/excerpts/metal-space-run17.txt`. It is not a project check and
+`make` does not run it. Releases 1.1 and 1.2 carry the same grid and the same 576 pairs (their floorplan
+databases, rebuilt); no release is cut from the new grid. The moved placement put `core_clk`'s mean insertion
+0.281 ns above release 1.3's window (run14: 0.013 ns above).
 
 ## Antenna diodes at the macros (run14)
 
@@ -223,6 +269,10 @@ Open items of release 1.2:
 - The memory test does not cover coupling between bits of one word that both backgrounds hold equal, data
   retention or other supply voltages (`doc/specification.rst`, Memory test).
 - IR drop and power are static, as in release 1.1.
+- `dce:drc:rule/M5.e`: the power grid leaves the Metal5 pad of 576 rail-to-TopMetal1 via stacks 0.21 um beside
+  a Metal5 strap, against the kit's 0.24 um, in releases 1.1 and 1.2 alike. Sign-off's drc does not show it;
+  the kit's deck with that check unshielded does, on their floorplan databases (see run17 above). The flow from
+  commit 0d2ce10 moves the straps clear, and no release is cut from it.
 
 ## Release 1.1
 
@@ -310,7 +360,8 @@ with and without supplies, SPEF of each corner, Liberty models of `func` and `sc
 of each mode, the pin-order view `dce_pins.txt`, the models' check against the block (`model_check.txt`) and
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
 release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
-release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run14's, with the antenna diodes at the
+release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run17's, with the Metal5 straps clear of the
+via stacks, name commit e867c99 (tree clean) and database sha256 2b4cf92e...; run14's, with the antenna diodes at the
 SRAMs, name commit 43c8549 (tree clean) and database sha256 53e125e3...; run13's, of the repaired RTL, name commit
 59a2a48 (tree clean) and database sha256 366d72da...; run11's, of release 1.3, which is not cut,
 name commit e29e049 (tree clean) and database sha256 84565e1d...; run8's name 34a8117 and
