@@ -384,4 +384,6 @@ File                                 Copied from
 ``make-signoff-summary-run17.txt``   run17's ``build/signoff-steps/summary.txt``
 ``clock-report-run17.txt``           run17's step ``clock-report``: the figures
 ``metal-space-run17.txt``            the kit's deck with its space-beside-a-wide-line checks unshielded, by hand, on floorplans and layouts from 348cd59 to run17
+``signoff-record-run17.txt``        ``signoff run signoff/dce.toml --record`` on run17's layout from c8ed01c, notes left out
+``signoff-check-run17.txt``         ``signoff run signoff/dce.toml`` on run17's layout from 226c466, notes left out
 ==================================== ==========================================================================

@@ -79,3 +79,17 @@ check-withdrawn, check-pin-order and lockup-report passed.
 
 The hand-off views name commit e867c99 (tree clean) and database sha256 2b4cf92e.... Clock buffers by role,
 balancing chains and power by group were not read for this run.
+
+Record
+------
+
+The step ``signoff`` ran with ``--record``, which writes ``runs/signoff.csv`` in the run's own clone and leaves
+the record check not applicable; that file was not committed, and the clone is gone. The record was written
+again from run17's layout: ``signoff run signoff/dce.toml --record``, with its own ``--out``, in a fresh clone of
+c8ed01c with ``build/`` linked to run17's build folder, from 23:39:05 to 00:08:36, gave ``SIGNOFF PASS dce: 31
+passed; not applicable: rebuilt, levels, record`` with the figures line of the step ``signoff`` above, digit for
+digit (``runs/excerpts/signoff-record-run17.txt``). Commit 226c466 holds the file it wrote.
+
+``signoff run signoff/dce.toml`` without ``--record``, with its own ``--out``, on run17's layout from a clone of
+226c466, from 00:10:00 to 00:40:47, gave ``SIGNOFF PASS dce: 32 passed; not applicable: rebuilt, levels``, with
+``record`` at 21 of 21 items (``runs/excerpts/signoff-check-run17.txt``).
