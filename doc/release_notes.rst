@@ -110,6 +110,10 @@ rebuilt, levels``. The release commit is 94d0dd5, which adds these notes; its RT
 configuration are those of 2702cbf. Run9 and run8, the clean runs before it, failed sign-off (``runs/run9.rst``,
 ``runs/run8.rst``).
 
+Release 1.2's record is ``runs/signoff.csv`` at 94d0dd5, with run10's figures, where ``--release`` reads it.
+From commit 226c466 on, the file holds run17's figures, those of the layout that these commits build, and
+run18, a plain ``make signoff`` of a clean checkout of 226c466, passes against it (``runs/run18.rst``).
+
 Changes
 ~~~~~~~
 

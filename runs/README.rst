@@ -291,9 +291,22 @@ flow's own reports unless the column says sign-off.
      - none (run15's base)
      - 0 (sign-off, drc)
      - 699,360 um2 of cells (sign-off)
+   * - ``run18``
+     - ``make signoff`` from a clean checkout of 226c466 without ``--record``, ``SIGNOFF PASS``, record passing
+       (``run18.rst``)
+     - +0.167 ns sign-off after the ECO
+     - 0 sign-off
+     - +0.066 ns sign-off
+     - none (run15's base, byte for byte)
+     - 0 (sign-off, drc)
+     - 699,360 um2 of cells (sign-off)
 
 ``run3``, ``run4``, ``run6`` and the trials' extracted figures are the ECO stage's first timing of the routed base (``6_0_eco.log``, FLW-0950), which uses
 the same extraction as sign-off. The flow's own final report uses its own estimate.
+
+In the runs from run4 to run17, the step ``signoff``, where reached, ran with ``--record``, which writes
+``runs/signoff.csv`` in the run's clone instead of comparing with it. The committed file holds run17's
+figures, and run18 compares with it.
 
 The layout picture ``layout.png`` is generated from run10's GDS with its ECO (release 1.2), and
 ``layout_run17.png``, ``layout_run14.png``, ``layout_run13.png``, ``layout_run11.png``, ``layout_run8.png``, ``layout_run6.png`` and ``layout_run7.png``
@@ -386,4 +399,6 @@ File                                 Copied from
 ``metal-space-run17.txt``            the kit's deck with its space-beside-a-wide-line checks unshielded, by hand, on floorplans and layouts from 348cd59 to run17
 ``signoff-record-run17.txt``        ``signoff run signoff/dce.toml --record`` on run17's layout from c8ed01c, notes left out
 ``signoff-check-run17.txt``         ``signoff run signoff/dce.toml`` on run17's layout from 226c466, notes left out
+``signoff-final-run18.txt``          run18's step ``signoff``, notes left out
+``make-signoff-summary-run18.txt``   run18's ``make signoff`` output after its steps
 ==================================== ==========================================================================

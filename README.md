@@ -16,6 +16,17 @@ stacks' pads, is `runs/layout_run17.png`, run14's, with the antenna diodes at th
 which is not cut, is `runs/layout_run11.png`, run8's is `runs/layout_run8.png` and release 1.1's is
 `runs/layout_run7.png`.
 
+## Sign-off of the head
+
+`runs/signoff.csv`, the record that sign-off's `record` check compares each run with, holds run17's figures:
+power 43.191 mW at the workload, setup +0.16681 ns, hold +0.066118 ns, 2,064 excepted of 24,246 timed
+endpoints and 40,571 synthesized cells, written by `signoff run signoff/dce.toml --record` on run17's layout
+(`runs/excerpts/signoff-record-run17.txt`). Run18, one plain `make signoff THREADS=8` from a clean checkout of
+commit 226c466 (`SIGNOFF_ARGS` unset, `build/` empty), gave `SIGNOFF PASS dce: 32 passed; not applicable:
+rebuilt, levels`, with `record` at 21 of 21 items, and every project step passed (`runs/run18.rst`). The commits
+after 226c466 change only documents and run records. Release 1.2's record is the file at its release commit
+94d0dd5 (run10's figures), where `--release` reads it.
+
 ## Metal5 straps clear of the via stacks (run17)
 
 ![layout of dce, run17](runs/layout_run17.png)
@@ -38,9 +49,9 @@ its diodes out of `repair_design` (commits a598cdb and e867c99; `doc/specificati
 Run17 is the ECO, views, sign-off and project steps of commit e867c99 on run15's routed base, run in the order
 and with the commands of `make signoff` after its `final` step (`runs/run17.rst`); the base is what a clean
 checkout builds, byte for byte (run16's base stages, then stopped). It gave `SIGNOFF PASS dce: 31 passed; not
-applicable: rebuilt, levels, record`, and every project step passed (`runs/excerpts/signoff-final-run17.txt`,
-`runs/excerpts/make-signoff-summary-run17.txt`). It is not a clean `make signoff`: one of commit e867c99 from an
-empty `build/` has not been run.
+applicable: rebuilt, levels, record` (record not compared: the run wrote it), and every project step passed
+(`runs/excerpts/signoff-final-run17.txt`, `runs/excerpts/make-signoff-summary-run17.txt`). It is not a clean
+`make signoff`; run18 is (Sign-off of the head).
 
 | Figure | Target | run17 | run15 | run14 | Source |
 |---|---|---|---|---|---|
@@ -361,7 +372,8 @@ of each mode, the pin-order view `dce_pins.txt`, the models' check against the b
 `manifest.txt`, which gives every view's size and sha256, the commit and the source database. The views of the
 release 1.1 are those of run7 (manifest of commit 95aa268, database sha256 85dbe028...). Run10's views, of
 release 1.2, name commit 2702cbf and database sha256 ea356fe6...; run17's, with the Metal5 straps clear of the
-via stacks, name commit e867c99 (tree clean) and database sha256 2b4cf92e...; run14's, with the antenna diodes at the
+via stacks, name commit e867c99 (tree clean) and database sha256 2b4cf92e..., and run18's, from a clean
+checkout of 226c466, name that commit (tree clean) and the same database; run14's, with the antenna diodes at the
 SRAMs, name commit 43c8549 (tree clean) and database sha256 53e125e3...; run13's, of the repaired RTL, name commit
 59a2a48 (tree clean) and database sha256 366d72da...; run11's, of release 1.3, which is not cut,
 name commit e29e049 (tree clean) and database sha256 84565e1d...; run8's name 34a8117 and
